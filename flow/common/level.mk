@@ -1,0 +1,108 @@
+# a stage is redone only when the content of its inputs or the value of its
+# settings changes. The stamps under $(BUILD)/stamps hold both, and are
+# rewritten only when they differ.
+
+BUILD   = build/$(LEVEL)
+LOGS    = $(BUILD)/logs
+REPORTS = $(BUILD)/reports
+STAMPS  = $(BUILD)/stamps
+
+OPENROAD = openroad -no_splash -threads $(THREADS) -exit
+
+RESULTS_DIR = $(BUILD)
+REPORTS_DIR = $(REPORTS)
+export LEVEL RESULTS_DIR REPORTS_DIR THREADS
+
+# settings that every script may read
+FLOW_SETTINGS = DESIGN_NAME VERILOG_FILES VERILOG_TOP_PARAMS SDC_DIR SDC_MODES SDC_FILE \
+  SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LIBS ADDITIONAL_LEFS SYNTH_BLACKBOXES TECH_LEF SC_LEF \
+  DONT_USE_CELLS NO_SCAN_TWIN SCAN_CELLS SCAN_SWAP CLOCK_GATE_CELL CLOCK_GATE_PATTERN BUFFER_CELL BUFFER_PATTERN INVERTER_PATTERN \
+  PLACE_SITE TAP_CELL_NAME SET_RC_TCL MAKE_TRACKS PHYSICAL_CELLS PLATFORM_DIR \
+  $(foreach stage,synth $(STAGES),$($(stage)_SETTINGS))
+export $(sort $(FLOW_SETTINGS))
+
+LAYOUT_FILES = flow/common/stage.tcl $(wildcard $(SDC_DIR)/*.sdc) $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
+
+.PHONY: FORCE
+FORCE:
+
+$(BUILD) $(LOGS) $(REPORTS) $(STAMPS):
+	mkdir -p $@
+
+# $(call stamp,NAME,FILES,SETTINGS)
+define stamp
+$(STAMPS)/$(1).sum: FORCE $(2) | $(STAMPS)
+	@{ $(foreach name,$(3),echo '$(name)=$($(name))';) sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# synthesis
+synth_FILES = tools/synth.tcl $(VERILOG_FILES) $(ADDITIONAL_LIBS) $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc)
+$(eval $(call stamp,synth,$(synth_FILES),$(synth_SETTINGS) DESIGN_NAME VERILOG_TOP_PARAMS \
+  SLOW_LIB_FILES ADDITIONAL_LIBS SYNTH_BLACKBOXES DONT_USE_CELLS NO_SCAN_TWIN SCAN_CELLS CLOCK_GATE_CELL))
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sum | $(LOGS) $(REPORTS)
+	$(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log
+
+# layout stages: each reads what the one before wrote
+stage_numbers = $(wordlist 1,$(words $(STAGES)),2 3 4 5 6 7 8 9)
+stage_outputs = $(join $(addsuffix _,$(stage_numbers)),$(STAGES))
+stage_inputs  = $(BUILD)/1_synth.v $(patsubst %,$(BUILD)/%.odb,$(stage_outputs))
+
+# $(call layout_stage,OUTPUT,STAGE,INPUT)
+define layout_stage
+$(eval $(call stamp,$(2),flow/$(LEVEL)/$(2).tcl $($(2)_SCRIPTS) $(LAYOUT_FILES) $(3),$($(2)_SETTINGS)))
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(2).sum | $(LOGS) $(REPORTS)
+	STAGE_INPUT=$(3) STAGE_OUTPUT=$(BUILD)/$(1) $(PNR_SHELL) $(LOGS)/$(1).log flow/$(LEVEL)/$(2).tcl
+
+.PHONY: $(2)
+$(2): $(BUILD)/$(1).odb
+endef
+
+$(foreach index,$(shell seq $(words $(STAGES))), \
+  $(eval $(call layout_stage,$(word $(index),$(stage_outputs)),$(word $(index),$(STAGES)),$(word $(index),$(stage_inputs)))))
+
+.PHONY: synth
+synth: $(BUILD)/1_synth.v
+
+# equivalence with the RTL, of the synthesized netlist and of a layout stage's
+export EQUIV_CLOCKS EQUIV_CONSTANTS EQUIV_REMOVE_PORTS
+$(BUILD)/equiv/%.pass: $(BUILD)/%.v $(BUILD)/1_synth.v tools/equiv.sh tools/drop_ports.py
+	$(EQUIVALENCE) $< $(BUILD)/1_synth.stages $(BUILD)/equiv/$* 2>&1 | tee $(LOGS)/equiv_$*.log
+	touch $@
+
+.PHONY: equiv-synth equiv-global equiv-place
+equiv-synth: $(BUILD)/equiv/1_synth.pass
+equiv-global: $(BUILD)/equiv/$(filter %_global,$(stage_outputs)).pass
+equiv-place: $(BUILD)/equiv/$(lastword $(stage_outputs)).pass
+
+# views for the level above and a picture of the placed block
+placed = $(BUILD)/$(lastword $(stage_outputs))
+$(BUILD)/$(DESIGN_NAME).lef: $(placed).odb flow/common/abstract.tcl
+	STAGE_INPUT=$< ABSTRACT_LEF=$@ $(PNR_SHELL) $(LOGS)/abstract.log flow/common/abstract.tcl
+
+$(placed).png: $(placed).odb flow/common/picture.tcl
+	STAGE_INPUT=$(placed).def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(LOGS)/picture.log flow/common/picture.tcl
+
+# timing views of the placed block, whose clock is still ideal, so that the
+# level above can start; each corner in a session of its own
+$(BUILD)/$(DESIGN_NAME)_%.lib: $(placed).odb flow/common/views.tcl $(SDC_DIR)/func.sdc
+	STAGE_INPUT=$< VIEW_CORNER=$* $(PNR_SHELL) $(LOGS)/views_$*.log flow/common/views.tcl
+
+.PHONY: place abstract views picture
+place: $(placed).odb
+abstract: $(BUILD)/$(DESIGN_NAME).lef
+views: $(BUILD)/$(DESIGN_NAME)_slow.lib $(BUILD)/$(DESIGN_NAME)_fast.lib
+picture: $(placed).png
+
+# floorplan and scan targets, on the placed block, on the global placement
+# that CI stops at, or on the stage named by CHECK_STAGE
+CHECK_STAGE ?= $(placed)
+check_floorplan = STAGE_INPUT=$< $(PNR_SHELL) $(LOGS)/check_floorplan.log flow/common/check_floorplan.tcl
+.PHONY: check-floorplan check-floorplan-global
+check-floorplan: $(CHECK_STAGE).odb flow/common/check_floorplan.tcl
+	$(check_floorplan)
+check-floorplan-global: $(BUILD)/$(filter %_global,$(stage_outputs)).odb flow/common/check_floorplan.tcl
+	$(check_floorplan)

@@ -1,0 +1,18 @@
+source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+
+open_stage
+
+# a first placement gives the flops their places for the chains
+global_placement -timing_driven -density [setting PLACE_DENSITY]
+
+scan_stitch [setting SCAN_CHAINS] [setting STAGE_OUTPUT].chains
+global_placement -incremental -timing_driven -density [setting PLACE_DENSITY]
+global_connect
+
+estimate_parasitics -placement
+check_constraints
+check_macros
+check_supplies 0
+report_stage [scan_enable_tree]
+save_stage
