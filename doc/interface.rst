@@ -190,7 +190,9 @@ different tiles may interleave freely on the stream.
 
 ``vis_tready`` is low while the core is in reset, until the bank clear after
 each core reset has finished, while ``CONTROL.ENABLE`` is 0, and while both
-staging buffers are occupied.
+staging buffers are occupied. Because the ready path is registered, it also
+falls up to three beats before the filling buffer would close while the other
+buffer is still being dispatched.
 
 Drain stream
 ------------
@@ -211,8 +213,8 @@ starts from zero.
 Throughput
 ----------
 
-A tile retires one visibility every ``64 / LANES`` cycles, 32 at the chosen
-``LANES = 2``. For subgrids of ``N`` visibilities, sent in runs of ``R`` beats
+A tile retires one visibility every ``64 / LANES`` cycles, 16 at the chosen
+``LANES = 4``. For subgrids of ``N`` visibilities, sent in runs of ``R`` beats
 of one w-plane in rotation over the w-planes, the sustained rate is
 
 .. code-block:: text
@@ -220,13 +222,14 @@ of one w-plane in rotation over the w-planes, the sustained rate is
    rate = f_core * min(8 * LANES / 64,  256 * LANES / (64 * R),  N / (128 + T))
 
 with ``T`` the drain's turnaround between subgrids, at most 16 cycles. The
-first term is the tiles' rate, 281.25 M visibilities/s at ``LANES = 2``. The
+first term is the tiles' rate, 562.5 M visibilities/s at ``LANES = 4``. The
 second applies when runs are longer than 32 beats, since a 256-beat staging
 buffer then holds fewer than eight runs. The third is the drain's, one
 subgrid of 128 beats at a time.
 
 Full rate therefore needs runs of at most 32 beats in rotation over the eight
-w-planes, and subgrids of at least 37 visibilities. Longer runs and smaller
+w-planes, and subgrids of at least 72 visibilities. The source must then
+offer one beat every two cycles. Longer runs and smaller
 subgrids are accepted at the lower rate that the formula gives.
 
 Register port
@@ -268,11 +271,11 @@ normally.
        finished. Bit 1 ``STAGING_EMPTY``: both staging buffers are empty.
        Bit 2 ``DRAIN_IDLE``: no subgrid is queued or draining and the output
        FIFO is empty. Bits 15:8 ``TILE_IDLE``: tile ``t`` holds no visibility
-       and no update in flight.
+       and no update in flight, and all its credits have returned.
    * - 0x00C
      - ``PARAMS``
      - RO
-     - Bits 3:0 ``LANES`` (2)
+     - Bits 3:0 ``LANES`` (4)
    * - 0x100 + 16 t
      - ``VIS_COUNT[t]``
      - RO
@@ -351,7 +354,7 @@ queued visibilities, the subgrids in progress and the contents of the output
 FIFO are discarded. ``CONTROL`` returns to 0, the counters and coefficients to
 0. ``vis_tready`` and ``drain_tvalid`` are low from the second ``clk_core``
 edge after ``rst_core_n`` falls until after the reset ends. The bank clear
-takes 128 ``clk_core`` cycles after the release. ``CLEAR_DONE`` then rises,
+takes 64 ``clk_core`` cycles after the release. ``CLEAR_DONE`` then rises,
 and visibilities are accepted once ``ENABLE`` has been written to 1.
 
 The data registers that no reset clears are the staging SRAMs, the grid bank
@@ -365,9 +368,14 @@ effect that it had before the reset is cleared by the reset. An access whose
 ``reg_ack`` is already high stays acknowledged, with its read data, until the
 host drops ``reg_req``, whatever the core reset does.
 
-``rst_reg_n`` alone clears the register port's handshake. ``reg_ack`` falls
-at the second ``clk_reg`` edge after ``rst_reg_n`` falls, and ``reg_rdata``
-returns to 0. The core and its registers are left alone. An access in
+``rst_reg_n`` alone clears the register port's handshake. ``reg_ack`` is low
+from the second ``clk_reg`` edge after ``rst_reg_n`` falls, and ``reg_rdata``
+returns to 0 at the same edge. At the first edge the port has not yet seen the
+reset, so an acknowledge that was due then can still rise for one cycle, and
+the host ignores ``reg_ack`` while it holds the reset. Likewise a visibility
+or drain beat can still complete at the first ``clk_core`` edge after
+``rst_core_n`` falls, and is then discarded by the reset like every other
+accepted beat. The core and its registers are left alone. An access in
 progress when ``rst_reg_n`` falls may or may not have been performed, and the
 host repeats it. A request that is high after the release starts a new access
 and completes normally.

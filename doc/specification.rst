@@ -30,7 +30,7 @@ Levels
      - ``gridder``
      - 1
      - 16,000
-     - 32 ``fakeregfile_128x64``, 2 ``fakeram_256x64``, 8 tiles
+     - 64 ``fakeregfile_64x64``, 2 ``fakeram_256x64``, 8 tiles
    * - tile
      - ``gridder_tile``
      - 8 (``u_tile0`` to ``u_tile7``)
@@ -38,9 +38,12 @@ Levels
      - none
 
 ``LANES``, the number of cell updates per tile per cycle, sets the size. It
-is 2, chosen from the first synthesis of the tile (see ``runs/``). At that
-value each tile owns four two-port banks, two lanes by two copies, each
-holding eight columns by sixteen rows of 64-bit cells, 16,384 bits a copy.
+is 4, chosen from the first synthesis of the tile because its cell count
+comes nearest the planned 27,000 (``runs/tile-1-lanes.rst``). At that value
+each tile owns eight two-port ``fakeregfile_64x64`` banks, four lanes by two
+copies, each holding four columns by sixteen rows of 64-bit cells, 16,384
+bits a copy. The block then holds 66 SRAMs, and a tile moves 256 bits of bank
+data each way across its boundary every cycle.
 
 Clocks and modes
 ----------------
@@ -123,15 +126,18 @@ overlapped stages.
    its parity, counted from the west. A dropped cell issues no access.
 
 Cell ``(row, col)`` is word ``row * 16 / LANES + col / LANES`` of lane
-``col mod LANES``, so at ``LANES = 2`` the address is ``{row[3:0],
-col[3:1]}``.
+``col mod LANES``, so at ``LANES = 4`` the address is ``{row[3:0],
+col[3:2]}``.
 
 A tile accumulates subgrid ``n`` into copy ``n mod 2``. When a visibility
 starts a subgrid in a copy that is still queued or draining, the tile waits
 before its first update until the drain frees that copy. While it waits it
 takes no visibilities, so its FIFO fills and the dispatcher moves to other
-tiles. Four cycles after the last update of a TLAST visibility has issued,
-that update has been written, and the tile posts its copy to the drain queue.
+tiles. Four cycles after the last issue slot of a TLAST visibility, whether
+that slot's cells were dropped or not, its last update has been written, and
+the tile posts its copy to the drain queue. A tile posts at most once in
+``64 / LANES`` cycles and the queue takes a post within eight, so each tile
+needs one post register.
 
 Read-modify-write and forwarding
 --------------------------------
@@ -176,7 +182,7 @@ Banks and bank switch
 ---------------------
 
 Each lane has one bank of two copies, so a tile owns ``2 x LANES``
-``fakeregfile_128x64`` macros at the top. A bank switch beside each tile
+``fakeregfile_64x64`` macros at the top. A bank switch beside each tile
 joins the tile to its macros. A tile access goes to the copy that its copy
 bit names, and a drain or clear access goes to the other. The switch is
 combinational on the address and write paths. A registered copy select picks
@@ -196,9 +202,11 @@ because a tile can finish its second copy while the first is still queued.
 Posts arrive as pulses from the tiles and are taken into the FIFO one per
 cycle, lowest tile first among those waiting.
 
-The drain unit takes the oldest entry and reads word ``b`` of every lane of
-that copy for ``b`` from 0 to 127, one word a lane per cycle. It writes zero
-to each word one cycle after its read. After the last zero write it frees the
+The drain unit takes the oldest entry and sends its 128 beats. Beat ``b``
+holds two cells of row ``b / 8``, which lie in lanes ``2 (b mod 2)`` and
+``2 (b mod 2) + 1`` at word ``b / 2``, so the drain reads one lane pair per
+cycle and each lane every other cycle. It writes zero to each word one cycle
+after its read. After the last zero write it frees the
 copy at its tile. One 128-bit drain bus runs through the eight slots as a
 registered chain, with a select at each slot, so a channel carries one bus
 and not one per tile. The drain unit waits for the chain to empty before it
@@ -207,7 +215,7 @@ starts another tile, which costs the turnaround ``T`` of at most 16 cycles. A
 against free FIFO space counted with the beats still in the chain.
 
 After each core reset the drain unit writes zero to every word of every bank
-copy at once, which takes 128 cycles, and then sets ``CLEAR_DONE`` and lets
+copy at once, which takes 64 cycles, and then sets ``CLEAR_DONE`` and lets
 the dispatcher issue credits.
 
 Registers
@@ -255,7 +263,8 @@ Clock, power and test
 ---------------------
 
 The tile's own tree is built inside it. At the top the tree drives the eight
-tile clock pins, the 66 SRAM clock pins and the top's flops. Each tile clock
+tile clock pins, the 130 SRAM clock pins (two for each grid bank, one for
+each staging SRAM) and the top's flops. Each tile clock
 pin is driven early by the tile's own insertion delay, read from its timing
 view, so that the tile's port flops line up with the top's flops. The SRAM
 clock pins are hung on the register tree after it is built, about 50 ps ahead
@@ -285,7 +294,7 @@ corners.
 Tile interface
 --------------
 
-The tile's ports, for ``LANES = 2``. Lane ``l`` of a bank bus is bits
+The tile's ports, for ``LANES = 4``. Lane ``l`` of a bank bus is bits
 ``l * W`` upward, where ``W`` is the field width. All outputs come straight
 from flops, and the bank inputs go straight into flops.
 
@@ -314,14 +323,14 @@ from flops, and the bank inputs go straight into flops.
    * - ``cfg_valid``, ``cfg_addr[5:0]``, ``cfg_data[17:0]``
      - in
      - Coefficient write, ``cfg_addr = {tap[2:0], index[2:0]}``
-   * - ``bank_rd_en[1:0]``, ``bank_rd_addr[13:0]``, ``bank_rd_copy``
+   * - ``bank_rd_en[3:0]``, ``bank_rd_addr[23:0]``, ``bank_rd_copy``
      - out
      - Read issue for each lane, and the copy
-   * - ``bank_rd_data[127:0]``
+   * - ``bank_rd_data[255:0]``
      - in
      - Read data, captured at the second edge after issue
-   * - ``bank_wr_en[1:0]``, ``bank_wr_addr[13:0]``, ``bank_wr_copy``,
-       ``bank_wr_data[127:0]``
+   * - ``bank_wr_en[3:0]``, ``bank_wr_addr[23:0]``, ``bank_wr_copy``,
+       ``bank_wr_data[255:0]``
      - out
      - Write for each lane, and the copy
    * - ``post_valid``, ``post_copy``
@@ -333,10 +342,10 @@ from flops, and the bank inputs go straight into flops.
    * - ``stat_vis``
      - out
      - A visibility retired this cycle
-   * - ``stat_drop[1:0]``
+   * - ``stat_drop[2:0]``
      - out
      - Cells dropped this cycle (0 to ``LANES``)
-   * - ``stat_sat[2:0]``
+   * - ``stat_sat[3:0]``
      - out
      - Saturated components this cycle (0 to ``2 x LANES``)
    * - ``idle``

@@ -1,0 +1,29 @@
+module gridder_staging_sram (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        chip_enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic gated_clk;
+
+  gridder_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (chip_enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk     (gated_clk),
+    .ce_in   (chip_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
