@@ -12,9 +12,15 @@ include flow/common/level.mk
 
 .DEFAULT_GOAL := place
 
-# continuous integration: the tile through global placement, with its
-# netlist proved against the RTL and held to the floorplan targets
-.PHONY: ci ci-layout
-ci: ci-layout
+# continuous integration: the function checks of the top, the tile through
+# global placement with its netlist proved and held to the floorplan targets,
+# and the early sign-off of both levels
+.PHONY: ci ci-layout model
+ci:
+	tests/ci.sh
 ci-layout:
 	$(MAKE) LEVEL=tile global equiv-global check-floorplan-global
+
+# the bank protocol models, outside CI
+model:
+	model/murphi/run.sh

@@ -1,0 +1,103 @@
+{
+  "top": "gridder",
+  "files": [
+    "rtl/common/gridder_clock_gate.sv",
+    "rtl/common/gridder_reset_async_sync.sv",
+    "rtl/common/gridder_reset_sync.sv",
+    "rtl/common/gridder_sync.sv",
+    "rtl/tile/gridder_tile.sv",
+    "rtl/tile/gridder_tile_coefficients.sv",
+    "rtl/tile/gridder_tile_fifo.sv",
+    "rtl/tile/gridder_tile_horner.sv",
+    "rtl/tile/gridder_tile_lane.sv",
+    "rtl/tile/gridder_tile_sequencer.sv",
+    "rtl/tile/gridder_tile_weights.sv",
+    "rtl/top/gridder.sv",
+    "rtl/top/gridder_bank_switch.sv",
+    "rtl/top/gridder_dispatcher.sv",
+    "rtl/top/gridder_drain_chain.sv",
+    "rtl/top/gridder_drain_queue.sv",
+    "rtl/top/gridder_drain_unit.sv",
+    "rtl/top/gridder_grid_sram.sv",
+    "rtl/top/gridder_output_fifo.sv",
+    "rtl/top/gridder_pipe.sv",
+    "rtl/top/gridder_reg_core.sv",
+    "rtl/top/gridder_reg_port.sv",
+    "rtl/top/gridder_staging_sram.sv",
+    "rtl/top/gridder_staging_writer.sv",
+    "rtl/top/gridder_tap_bus.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "gridder_tb",
+    "files": [
+      "model/gridder_model_pkg.sv",
+      "tb/gridder_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=long_runs",
+      "+test=small_subgrids",
+      "+test=gaps",
+      "+test=forwarding",
+      "+test=edges",
+      "+test=saturation",
+      "+test=coefficients",
+      "+test=drain_stall",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/gridder_model_pkg.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x64",
+    "gridder_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mvis_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

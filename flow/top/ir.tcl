@@ -1,0 +1,64 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+open_top_stage
+set reports [setting REPORTS_DIR]
+set name [file tail [file rootname [setting STAGE_INPUT]]]
+
+# The platform gives M8 and M9 no resistance, which stops the analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# macro power
+# Each SRAM counts the specification's figure on top of its clock pins,
+# taken as clocked every other cycle on both pins (1.345 pJ an edge). The
+# tile's figure is an estimate until its own run gives one.
+set frequency 1.125e9
+set edge_energy 1.345e-12
+set clock_power [expr {2 * $edge_energy * $frequency}]
+set tile_power 15e-3
+foreach bank [instances_of $bank_master] {
+  set_pdnsim_inst_power -inst [$bank getName] -power [expr {1.2e-3 + 2 * 0.5 * $clock_power}]
+}
+foreach buffer [instances_of $staging_master] {
+  set_pdnsim_inst_power -inst [$buffer getName] -power [expr {0.9e-3 + 0.5 * $clock_power}]
+}
+foreach tile [instances_of $tile_master] {
+  set_pdnsim_inst_power -inst [$tile getName] -power $tile_power
+}
+
+# feed points
+# The chip's connection points for this block: 16 um pads on the M9 straps
+# at about 40 um, one of each rail in every such square, spread evenly over
+# the die and none over the notch.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+    set notch $box
+  }
+}
+set pad 16.0
+set supply 0.63
+set width [microns [$die xMax]]
+set height [microns [$die yMax]]
+set step_x [expr {$width / round($width / 40.0)}]
+set step_y [expr {$height / round($height / 40.0)}]
+set files [dict create VDD $reports/$name.vdd.vsrc VSS $reports/$name.vss.vsrc]
+foreach net {VDD VSS} shift {0.25 0.75} volts [list $supply 0.0] {
+  set stream [open [dict get $files $net] w]
+  for {set x [expr {$shift * $step_x}]} {$x < $width} {set x [expr {$x + $step_x}]} {
+    for {set y [expr {$shift * $step_y}]} {$y < $height} {set y [expr {$y + $step_y}]} {
+      if {$x + $pad / 2 > [microns [$notch xMin]] && $y - $pad / 2 < [microns [$notch yMax]]} {
+        continue
+      }
+      puts $stream [format "%.3f, %.3f, %.1f, %.3f" $x $y $pad $volts]
+    }
+  }
+  close $stream
+}
+
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -vsrc [dict get $files $net] \
+    -voltage_file $reports/$name.[string tolower $net].voltage.csv
+}
