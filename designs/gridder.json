@@ -56,6 +56,7 @@
     "top": "gridder_tb",
     "files": [
       "model/gridder_model_pkg.sv",
+      "tb/gridder_tb_pkg.sv",
       "tb/gridder_tb.sv"
     ],
     "inc": [],
@@ -73,9 +74,9 @@
       "+test=saturation",
       "+test=coefficients",
       "+test=drain_stall",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_both"
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_reg +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -373,7 +373,7 @@ from the second ``clk_reg`` edge after ``rst_reg_n`` falls, and ``reg_rdata``
 returns to 0 at the same edge. At the first edge the port has not yet seen the
 reset, so an acknowledge that was due then can still rise for one cycle, and
 the host ignores ``reg_ack`` while it holds the reset. Likewise a visibility
-or drain beat can still complete at the first ``clk_core`` edge after
+or drain beat can still complete at the first two ``clk_core`` edges after
 ``rst_core_n`` falls, and is then discarded by the reset like every other
 accepted beat. The core and its registers are left alone. An access in
 progress when ``rst_reg_n`` falls may or may not have been performed, and the

@@ -1,0 +1,432 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench,
+``gridder_tb``, against a bit-exact reference model. Both are written from
+:doc:`interface` alone. The bench instantiates ``gridder`` once as ``dut``
+with its default parameters and reaches nothing inside it. It runs in
+Verilator once for each run, and a run is named by its plusargs. Each run
+ends with ``BENCH PASS`` or ``BENCH FAIL``, and every failure is printed with
+its time, its ``clk_core`` cycle and what the ports showed against what was
+expected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``model/gridder_model_pkg.sv``
+     - Reference model: weights, products, rounding, saturation, tap
+       placement, drop rule, update order, drained beats, counters, register
+       map and core reset
+   * - ``tb/gridder_tb_pkg.sv``
+     - Random source and stimulus: baseline tracks, subgrids, the rotation
+       of runs, forwarding pairs and edge sets
+   * - ``tb/gridder_tb.sv``
+     - Clocks, resets, visibility source, drain sink and scoreboard,
+       register host, port rules and the runs
+   * - ``tests/cases/kernel_coefficients.hex``
+     - The kernel's 40 coefficients
+   * - ``tb/run_bench.sh``
+     - Builds and runs the bench in Verilator for the engineers' own use
+
+The sign-off command is the official runner. ``tb/run_bench.sh`` builds the
+same RTL file lists with Verilator and writes a behavioural model of the
+kit's clock gate cell to ``build/bench/``, because the sign-off command
+supplies the kit's cells itself.
+
+Reference model
+---------------
+
+The model holds one tile model for each w-plane, with its 40 coefficients,
+one accumulating 16 x 16 grid and a queue of finished subgrids. A visibility
+is applied when the bench sees it accepted, so every tile's updates follow
+the stream order, and within a visibility kernel row order, then column
+order. The weights follow the Horner rule of :doc:`interface` on 64-bit
+integers, with a floor after each step and the final rounding and clamp.
+Each product is exact before the 24-bit rounding, and each component
+saturates on its own and counts one saturation. A ``vis_tlast`` beat closes
+the subgrid, which is stored as the 128 drain beats it must produce, and the
+grid starts again from zero. The counters wrap at 32 bits. A core reset
+clears the coefficients, the grids, the counters, the queues and
+``CONTROL.ENABLE``.
+
+At start the model checks itself against fifteen cases worked by hand. They
+include the weight of 1 from ``c2 = c1 = 1`` at ``f = 0.75``, ties of both
+roundings, the clamp at both ends and the largest products of both signs.
+
+Testbench
+---------
+
+``clk_core`` runs at the period that ``+period_ns`` gives. ``clk_reg`` runs
+at 10 ns plus 1 to 9 ps, with a phase from 0 to 10 ns, both drawn from the
+run's seed, so that the two clocks drift through every relative phase. Every
+run starts with both resets asserted together at time 0 for exactly three
+``clk_reg`` periods, the minimum length.
+
+The visibility source drives on the rising edge of ``clk_core`` and holds
+each beat until it is accepted. Subgrids are built per tile and then sent in
+runs of a given length in rotation over the eight tiles, with an optional
+number of idle cycles before each run. The drain sink drives
+``drain_tready`` from its own random sequence, so the stimulus does not
+depend on the design's timing. The register host drives and samples on the
+falling edge of ``clk_reg``, serves one access at a time in the order asked,
+and takes the model's value of a register at the rising edge of ``reg_ack``.
+
+The scoreboard takes the first beat of each subgrid, reads its tile from
+``drain_tdest`` and compares the 128 beats with the oldest finished subgrid
+of that tile. The order across tiles depends on completion times that the
+bench cannot predict, so it checks the order within each tile, the 128
+contiguous beats, ``drain_tdest`` on every beat and ``drain_tlast`` on beat
+128 only. A subgrid from a tile with no finished subgrid is an error. At the
+end of each run the bench waits for ``STATUS`` to read ``0x0000FF07`` and
+compares every counter with the model.
+
+A watchdog ends every run after 150 us of simulated time.
+
+Test inputs
+~~~~~~~~~~~
+
+``tests/cases/kernel_coefficients.hex`` holds a least-squares fit of
+``0.98 * 65535 * exp(18.4 * (sqrt(1 - x^2) - 1))`` with
+``x = (t - 3 - f) / 4``, one degree-4 polynomial in ``f`` for each tap, in
+weight LSBs. The largest coefficient is 64,211 and the smallest -42,596, so
+the set fits 18 bits. Other runs use coefficients drawn from the run's seed or
+the few values given in the run's code.
+
+Port rules
+----------
+
+Edges are counted from the fall of a reset, the first edge being the first
+rising edge of that clock after the fall. A value sampled at edge ``n`` is
+the one that the design set at edge ``n - 1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Rule
+     - Check
+   * - Core reset at the stream ports
+     - ``vis_tready`` and ``drain_tvalid`` low at every ``clk_core`` edge from
+       the third after ``rst_core_n`` falls while it is low. Beats at the
+       first two edges are accepted and then discarded with the model's state
+   * - Bank clear and ``ENABLE``
+     - ``vis_tready`` low for 64 ``clk_core`` edges after the release, and
+       whenever the last ``CONTROL`` write that was acknowledged wrote
+       ``ENABLE`` as 0 and none is pending
+   * - Drain beat held
+     - ``drain_tvalid`` stays high and ``drain_tdata``, ``drain_tdest`` and
+       ``drain_tlast`` stay stable while ``drain_tready`` is low, outside a
+       core reset
+   * - Four-phase register port
+     - ``reg_ack`` rises only while ``reg_req`` is high, falls only after
+       ``reg_req`` has fallen, and ``reg_rdata`` holds while ``reg_ack`` is
+       high after a read
+   * - Core reset at the register port
+     - ``reg_ack`` never rises while ``rst_core_n`` is low, and an
+       acknowledge already high stays high until ``reg_req`` falls
+   * - Register reset
+     - ``reg_ack`` low and ``reg_rdata`` 0 at every ``clk_reg`` edge from the
+       third after ``rst_reg_n`` falls while it is low. The host ignores
+       ``reg_ack`` while it holds the reset, and a request still high after
+       the release is waited on again
+   * - Visibility beat held
+     - The bench's own beats stay stable until accepted
+
+The timing of accesses and resets is checked from the register side by
+``CLEAR_DONE``. A ``STATUS`` read whose acknowledge rises within 64
+``clk_core`` cycles of the release of a core reset must read ``CLEAR_DONE``
+as 0, and ``CLEAR_DONE`` must be set within 20 reads.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Run
+     - Stimulus and checks
+     - Figures
+   * - ``test=workload``
+     - Kernel set broadcast. Four subgrids of 128 visibilities per tile on
+       baseline tracks, in runs of 32 in rotation over the eight w-planes,
+       source always valid, drain always ready. Rate, data and counters
+     - ``mvis_per_s``, ``cycles``, ``workload_start_ns``,
+       ``workload_end_ns``
+   * - ``test=long_runs``
+     - Three subgrids of 128 per tile in runs of 64. Rate against the
+       formula, data, no subgrid lost
+     - ``long_runs_mvis_per_s``, ``cycles``
+   * - ``test=small_subgrids``
+     - Six subgrids of 16 per tile, drain always ready, so the drain sets the
+       rate and each tile finishes its second copy while the first is still
+       queued. Rate, all 48 subgrids drained
+     - ``small_mvis_per_s``, ``cycles``
+   * - ``test=forwarding``
+     - Pairs of visibilities per tile, the second 7, 6 or 5 rows below and
+       -5 to 7 columns east of the first, which update one cell 1 to 5
+       cycles apart. Subgrids of 81 and 79 visibilities put a pair across
+       every copy swap
+     -
+   * - ``test=edges``
+     - Kernels on each edge and corner with fractions 0 and 4095, then at
+       random places, two subgrids of 40 per tile. ``DROP_COUNT``
+     -
+   * - ``test=saturation``
+     - Weights clamped to 65535. 260 full-scale visibilities at one place
+       with both signs on each component, at two places that share a
+       kernel row, and on a kernel across the corner. Extreme
+       coefficients on tile 7. The weight case ``c2 = c1 = 1``,
+       ``f = 0.75`` on tile 6, whose one cell must read 128.
+       ``SAT_COUNT``
+     -
+   * - ``test=coefficients``
+     - Register map (unlisted, read-only and coefficient addresses, address
+       bits 1:0, upper data bits), ``CLEAR_COUNTS``, per-tile writes while
+       ``TILE_IDLE`` is set, the later of ``COEF_ALL`` and ``COEF`` to one
+       register, coefficient indices 5 to 7, a wide random broadcast set and
+       a per-tile reload, each followed by a workload
+     -
+   * - ``test=drain_stall``
+     - ``drain_tready`` held low for 6,000 cycles after the first subgrid,
+       then 40% ready. ``vis_tready`` must be low for at least the last 1,000
+       of those cycles, with ``DRAIN_IDLE`` and ``STAGING_EMPTY`` clear and
+       the beat held. No data lost
+     -
+   * - ``test=gaps``
+     - As the workload, with 20 idle cycles before every run of 32. ``VIS_COUNT``
+       read while it moves must never fall and never pass the visibilities
+       accepted
+     - ``gaps_mvis_per_s``, ``cycles``
+   * - ``test=reset_core``
+     - ``ENABLE`` cleared in mid-subgrid, the core reset sweep and three
+       core resets in mid-traffic, each from a random start state
+     -
+   * - ``test=reset_reg``
+     - The register reset sweep with traffic running, then a register reset
+       in mid-traffic, from a random start state
+     -
+   * - ``test=reset_both``
+     - Both resets from a random start state, the zero coefficient check,
+       both resets together and overlapping in mid-traffic, then each alone
+     -
+
+The reset runs add ``+verilator+rand+reset+2`` and ``+verilator+seed+N`` (11,
+12 and 13) to their plusargs, which start every variable of the design and of
+the bench from random values. The sign-off command gives
+``+verilator+seed+1`` first, and the later one wins.
+
+Throughput
+~~~~~~~~~~
+
+The rate is that of retired visibilities, taken from the drain. Round ``k``
+ends at the cycle in which the last of the eight tiles' subgrids ``k`` has
+left. The rate is the number of visibilities in the rounds after round ``a``
+up to round ``b``, divided by the time between the ends of the two rounds at
+the ``clk_core`` period. Measuring from the end of a round, not from the
+first beat, leaves out the filling of the staging buffers and the last drain,
+and the window covers whole rounds, so the bursts of the staging buffers
+cancel. The workload prints the window as ``workload_start_ns`` and
+``workload_end_ns`` for a power window. ``cycles`` counts from the first
+beat offered to the last beat drained.
+
+Each rate is checked against the formula of :doc:`interface` at the run's
+``N`` and ``R``, with the bound given below. The formula leaves out the
+lookahead of a tile, which holds up to six visibilities (four in its input
+FIFO, one in the weight engine and one gridding), so at ``R = 64`` the next
+staging buffer can start about 96 cycles before a 1,024-cycle buffer ends.
+The bound for ``long_runs`` allows for that. For the small subgrids the
+formula spans ``T`` from 0 to 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 22 22 22
+
+   * - Run
+     - N
+     - R
+     - Formula (M/s)
+     - Bound (M/s)
+     - Measured (M/s)
+   * - ``workload``
+     - 128
+     - 32
+     - 562.43
+     - 556.81 to 563.00
+     - 562.43
+   * - ``long_runs``
+     - 128
+     - 64
+     - 281.21
+     - 267.15 to 312.15
+     - 293.54
+   * - ``small_subgrids``
+     - 16
+     - 16
+     - 124.98 to 140.61
+     - 121.23 to 142.01
+     - 130.18
+   * - ``gaps``
+     - 128
+     - 32
+     - 562.43
+     - 551.18 to 563.00
+     - 562.29
+
+The measured small-subgrid rate corresponds to a turnaround of about 10
+cycles. The workload reaches 562.43 M visibilities/s, the tiles' full rate,
+against the goal of 281.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - How it is made and what is checked
+   * - Core reset sweep
+     - A ``CONTROL`` read or write is started, and ``rst_core_n`` falls 0 to
+       11 ``clk_reg`` cycles after ``reg_req`` rises, at offsets that vary by
+       3.7 ns per cycle, for three ``clk_reg`` periods. Every third access
+       holds ``reg_req`` six cycles after its acknowledge. A read
+       acknowledged before the reset returns the old value and one held over
+       it the value after the reset. A write acknowledged before the reset
+       is cleared by it, and one held over it reads back. Then ``CLEAR_DONE``,
+       ``CONTROL`` and a short subgrid on one tile
+   * - Core reset in mid-traffic
+     - During a workload, with the drain in a subgrid, at 150, 450 or 750 ps
+       after a ``clk_core`` edge. A ``STATUS`` read and a visibility are
+       offered in the first cycle after the release. ``CLEAR_DONE`` timing,
+       ``STATUS`` 0x0000FF07, ``CONTROL`` 0, counters 0, the visibility
+       accepted only after the clear and ``ENABLE``, then a short workload
+   * - ``ENABLE`` in mid-subgrid
+     - ``ENABLE`` cleared 600 cycles into a workload. No beat is accepted
+       after its acknowledge, the accepted beats are gridded until the tiles
+       and staging are idle, and the open subgrids go on after ``ENABLE`` is
+       set again
+   * - Register reset sweep
+     - With traffic running, ``rst_reg_n`` falls 0 to 11 ``clk_reg`` cycles
+       into reads of ``ID`` and ``PARAMS`` and writes of ``CONTROL`` and an
+       unlisted address, for three periods. The held request completes after
+       the release with correct data, and ``ID`` reads back in the first
+       cycle after it. The core goes on, and the data and counters match the
+       model at the end
+   * - Both resets
+     - Both together in mid-traffic, and overlapping by one ``clk_reg``
+       period in both orders, each at the minimum length, each followed by
+       the checks after a core reset and a short workload
+   * - Random start
+     - All three reset runs. After the first reset every counter reads 0,
+       and in ``reset_both`` a workload without coefficient writes drains
+       all zeros
+
+The reset runs print the phase of every reset fall after the last
+``clk_core`` edge. In the last runs the falls spread over 26 to 865 ps of the
+889 ps cycle. The core reset sweep met 10 accesses already acknowledged and 14
+held over the reset, and the register reset sweep met ``reg_req`` high in 12
+of 24 resets and ``reg_ack`` high in 8.
+
+Reading of the specification
+----------------------------
+
+Where :doc:`interface` left a choice, the bench takes the reading below.
+
+- "Low from the second edge" means low once the second edge has passed, so a
+  transfer can still complete at the first two edges of a reset. This
+  matches the register port, whose acknowledge can be high for one cycle
+  after the first edge.
+- The bank clear bound is 64 cycles after the release, without the
+  synchronizer's two.
+- The throughput rule asks for subgrids of at least 72 visibilities at
+  ``LANES = 4``, so the workload sends 128, twice the drain's break-even.
+- A register access acknowledged at the first ``clk_reg`` edge of a register
+  reset is ignored by the host, and a request still high after the release
+  is waited on again, since it starts a new access.
+- The forwarding distances rest on the schedule of the tile in
+  :doc:`specification`, where a kernel row takes two cycles. The bench
+  cannot see issue times, so it covers each distance by the positions of
+  the pairs and judges only the data.
+
+Not checked
+~~~~~~~~~~~
+
+The order of subgrids of different tiles, including ties broken by tile
+number, depends on completion times that the ports do not show. A
+``CLEAR_COUNTS`` in the cycle of an event cannot be placed from the ports. A
+coefficient write while a tile grids gives weights that :doc:`interface`
+leaves open. Scan is not exercised, and ``scan_en`` and ``scan_in`` are held
+at 0.
+
+Results
+-------
+
+All twelve runs pass on the RTL at ``LANES = 4``, in ``tb/run_bench.sh`` and
+in the sign-off command's bench check, which took 13.4 s of simulation for
+the twelve. The same runs also pass with the bench seeds 2 to 5 and random
+start states. The run times below are from ``tb/run_bench.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Run
+     - Time (s)
+     - ``clk_core`` cycles
+     - Visibilities, subgrids
+   * - ``test=workload``
+     - 0.84
+     - 17,643
+     - 4,096, 32
+   * - ``test=long_runs``
+     - 1.01
+     - 20,711
+     - 3,072, 24
+   * - ``test=small_subgrids``
+     - 0.76
+     - 15,240
+     - 768, 48
+   * - ``test=forwarding``
+     - 0.86
+     - 15,442
+     - 2,560, 32
+   * - ``test=edges``
+     - 0.80
+     - 11,203
+     - 640, 16
+   * - ``test=saturation``
+     - 0.66
+     - 12,830
+     - 1,493, 10
+   * - ``test=coefficients``
+     - 1.95
+     - 36,173
+     - 704, 24
+   * - ``test=drain_stall``
+     - 1.14
+     - 25,019
+     - 1,280, 32
+   * - ``test=gaps``
+     - 0.93
+     - 17,773
+     - 4,096, 32
+   * - ``test=reset_core``
+     - 3.87
+     - 73,899
+     - 3,091, 67
+   * - ``test=reset_reg``
+     - 1.22
+     - 22,338
+     - 1,728, 48
+   * - ``test=reset_both``
+     - 2.28
+     - 46,238
+     - 3,890, 65
+   * - Total
+     - 16.51
+     -
+     -
