@@ -29,7 +29,8 @@ expected.
    * - ``tests/cases/kernel_coefficients.hex``
      - The kernel's 40 coefficients
    * - ``tb/run_bench.sh``
-     - Builds and runs the bench in Verilator for the engineers' own use
+     - Builds and runs the bench in Verilator for the engineers' own use,
+       on ``rtl/`` or on a copy of it named by ``RTL``
 
 The sign-off command is the official runner. ``tb/run_bench.sh`` builds the
 same RTL file lists with Verilator and writes a behavioural model of the
@@ -158,8 +159,10 @@ Runs
        ``workload_end_ns``
    * - ``test=long_runs``
      - Three subgrids of 128 per tile in runs of 64. Rate against the
-       formula, data, no subgrid lost
-     - ``long_runs_mvis_per_s``, ``cycles``
+       formula, data, no subgrid lost. Then three more in runs of 2, so
+       that each staging buffer in turn closes when a seventeenth run would
+       start. Rate and data
+     - ``long_runs_mvis_per_s``, ``cycles``, ``short_runs_mvis_per_s``
    * - ``test=small_subgrids``
      - Six subgrids of 16 per tile, drain always ready, so the drain sets the
        rate and each tile finishes its second copy while the first is still
@@ -194,12 +197,18 @@ Runs
      - ``drain_tready`` held low for 6,000 cycles after the first subgrid,
        then 40% ready. ``vis_tready`` must be low for at least the last 1,000
        of those cycles, with ``DRAIN_IDLE`` and ``STAGING_EMPTY`` clear and
-       the beat held. No data lost
+       the beat held. No data lost. Then one subgrid of 16 per tile with
+       ``drain_tready`` low for 40 cycles and high for 16 in turn. Every
+       burst that starts after beat 1 and by beat 113 of a subgrid must
+       move 16 beats on its 16 cycles
      -
    * - ``test=gaps``
-     - As the workload, with 20 idle cycles before every run of 32. ``VIS_COUNT``
-       read while it moves must never fall and never pass the visibilities
-       accepted
+     - First three subgrids of 16 on tile 2, sent back to back with 1 to 14
+       idle cycles between beats, which fill one open buffer. No drain beat,
+       and ``VIS_COUNT[2]`` reads 0, until the last beat has been sent, then
+       the data of three subgrids. Then as the workload, with 20 idle cycles
+       before every run of 32. ``VIS_COUNT`` read while it moves must never
+       fall and never pass the visibilities accepted
      - ``gaps_mvis_per_s``, ``cycles``
    * - ``test=reset_core``
      - ``ENABLE`` cleared in mid-subgrid, the core reset sweep and three
@@ -263,6 +272,12 @@ formula spans ``T`` from 0 to 16.
      - 281.21
      - 267.15 to 312.15
      - 293.54
+   * - ``long_runs``, short runs
+     - 128
+     - 2
+     - 562.43
+     - 556.81 to 563.00
+     - 562.43
    * - ``small_subgrids``
      - 16
      - 16
@@ -279,6 +294,11 @@ formula spans ``T`` from 0 to 16.
 The measured small-subgrid rate corresponds to a turnaround of about 10
 cycles. The workload reaches 562.43 M visibilities/s, the tiles' full rate,
 against the goal of 281.
+
+Runs of 4, 8 and 16 beats with ``N = 128`` were also measured, outside the
+bench's runs, over six rounds. They gave 555.38, 502.34 and 479.86 M/s, below
+the 562.43 that the formula gives for every ``R`` up to 32. The bench checks the rate only at ``R`` of 2, 32 and 64, and
+this difference between the RTL and :doc:`interface` is open.
 
 Resets
 ------
@@ -351,6 +371,14 @@ Where :doc:`interface` left a choice, the bench takes the reading below.
   :doc:`specification`, where a kernel row takes two cycles. The bench
   cannot see issue times, so it covers each distance by the positions of
   the pairs and judges only the data.
+- "Idle for 16 cycles" counts cycles in which no beat is accepted. The open
+  buffer case keeps its gaps at 14 cycles or less, clear of that bound,
+  and relies on the rule that the dispatcher empties only closed buffers.
+- After a stall longer than the drain chain, the 16-entry output FIFO of
+  :doc:`specification` holds the next 16 beats. The chain is taken to be
+  shorter than the turnaround bound of 16 cycles, so a stall of 40 cycles
+  is enough. A burst that starts before beat 2 is not judged, because the
+  subgrid may have been posted during the stall.
 
 Not checked
 ~~~~~~~~~~~
@@ -366,9 +394,10 @@ Results
 -------
 
 All twelve runs pass on the RTL at ``LANES = 4``, in ``tb/run_bench.sh`` and
-in the sign-off command's bench check, which took 13.4 s of simulation for
-the twelve. The same runs also pass with the bench seeds 2 to 5 and random
-start states. The run times below are from ``tb/run_bench.sh``.
+in the sign-off command's bench check, which took 16.5 s and 18.6 s of
+simulation for the twelve in two runs on a shared machine. The same runs also pass with the bench seeds 2 to 5 and random
+start states. The run times below are from ``tb/run_bench.sh`` on a shared
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -379,54 +408,107 @@ start states. The run times below are from ``tb/run_bench.sh``.
      - ``clk_core`` cycles
      - Visibilities, subgrids
    * - ``test=workload``
-     - 0.84
+     - 1.18
      - 17,643
      - 4,096, 32
    * - ``test=long_runs``
-     - 1.01
-     - 20,711
-     - 3,072, 24
+     - 2.27
+     - 31,367
+     - 6,144, 48
    * - ``test=small_subgrids``
-     - 0.76
+     - 1.01
      - 15,240
      - 768, 48
    * - ``test=forwarding``
-     - 0.86
+     - 1.21
      - 15,442
      - 2,560, 32
    * - ``test=edges``
-     - 0.80
+     - 0.55
      - 11,203
      - 640, 16
    * - ``test=saturation``
-     - 0.66
+     - 0.61
      - 12,830
      - 1,493, 10
    * - ``test=coefficients``
-     - 1.95
+     - 1.79
      - 36,173
      - 704, 24
    * - ``test=drain_stall``
-     - 1.14
-     - 25,019
-     - 1,280, 32
+     - 2.06
+     - 32,387
+     - 1,408, 40
    * - ``test=gaps``
-     - 0.93
-     - 17,773
-     - 4,096, 32
+     - 1.18
+     - 22,453
+     - 4,144, 35
    * - ``test=reset_core``
-     - 3.87
+     - 4.83
      - 73,899
      - 3,091, 67
    * - ``test=reset_reg``
-     - 1.22
+     - 1.75
      - 22,338
      - 1,728, 48
    * - ``test=reset_both``
-     - 2.28
+     - 2.26
      - 46,238
      - 3,890, 65
    * - Total
-     - 16.51
+     - 20.89
      -
      -
+
+Mutants
+~~~~~~~
+
+The sign-off command's mutant check, with its default draw, catches 28 of
+the 30 mutants drawn over all modules and 19 of the 20 in control logic, and
+proves three more equivalent. The short runs of ``long_runs`` catch mutants
+25 and 102 and the open buffer case of ``gaps`` catches 92 and 110, all four
+in the staging writer. Each of the four, applied to a copy of the RTL, fails
+only those runs, and each of the three survivors below, applied the same
+way, passes all twelve. The survivors change nothing at the ports that
+:doc:`interface` fixes, as the RTL shows, so they stand as known weaknesses
+of the mutant figure and not of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 64
+
+   * - Mutant
+     - Change
+     - Why the ports cannot show it
+   * - 8
+     - The drain unit issues no read while exactly one output FIFO entry is
+       free
+     - The drain keeps 15 beats in its FIFO and chain in place of 16. The
+       longest round trip from a beat taken to the next beat at the port is
+       14 cycles (tile 5, behind two command stages and at the head of the
+       drain chain), so 15 entries still cover it and no beat of a subgrid
+       comes late. The only trace is in the turnaround between subgrids,
+       which can move to after a stall or grow by one cycle (13 idle cycles
+       in place of 12 with ``drain_tready`` high), always within the 16
+       cycles that the interface allows. A copy of the RTL with 14 entries
+       fails the burst check of ``drain_stall`` on tile 5
+   * - 29
+     - Lane 1 of tile 5 also reads its copy 0 when the drain reads copy 1
+     - The extra read only happens in cycles in which the tile issues no read
+       to that macro, since the tile's address wins the port. Nothing uses
+       its data, because the drain selects copy 1 and the tile captures its
+       own read one edge after the macro samples it. An extra read at the
+       edge of a tile write to the same word leaves the macro's output
+       undefined until its next read, which is never used either
+   * - 109
+     - Lane 3 of tile 6 holds its write enable high during a core reset
+     - The lane writes stale data to its banks during the reset and at the
+       first edge after the tile's own reset ends, which comes one cycle
+       after the bank switches and the drain unit leave reset. The bank
+       clear writes its first word two edges later and then every word of
+       both copies, so no stale word outlives the clear. The reset runs,
+       which compare every subgrid after a clear with the model, pass with
+       it. The write also clears
+       ``TILE_IDLE[6]`` for one cycle a few edges into the bank clear, where
+       the real RTL too reads ``TILE_IDLE`` clear while its status path
+       refills after the reset

@@ -12,6 +12,7 @@ module gridder_tb;
 
   localparam logic [31:0] STATUS_QUIET = 32'h0000_FF07;
   localparam int CLEAR_CYCLES = 64;
+  localparam int FIFO_BEATS = 16;
 
   logic clk_core;
   logic rst_core_n;
@@ -117,6 +118,14 @@ module gridder_tb;
   longint last_drain_cycle;
   int drain_ready_percent;
   bit drain_hold_low;
+  int drain_stall_cycles;
+  int drain_pattern_phase;
+  int drain_low_run;
+  int burst_length;
+  int burst_stall;
+  bit burst_checked;
+  int burst_count;
+  bit drain_quiet;
   longint vis_ready_low_run;
   int watch_tile;
   int watch_index;
@@ -313,11 +322,43 @@ module gridder_tb;
 
   // drain sink and scoreboard
   always @(posedge clk_core) begin
-    if (drain_hold_low) drain_tready <= 1'b0;
-    else if (drain_ready_percent >= 100) drain_tready <= 1'b1;
-    else drain_tready <= ready_rng.chance(drain_ready_percent);
+    if (drain_quiet && drain_tvalid) begin
+      fail("drain_tvalid high while the staging buffer that holds every beat must still be open");
+      drain_quiet = 1'b0;
+    end
+    if (drain_stall_cycles > 0) check_burst();
+    if (drain_hold_low) begin
+      drain_tready <= 1'b0;
+    end else if (drain_stall_cycles > 0) begin
+      drain_tready <= drain_pattern_phase >= drain_stall_cycles;
+      drain_pattern_phase <= (drain_pattern_phase + 1) % (drain_stall_cycles + FIFO_BEATS);
+    end else if (drain_ready_percent >= 100) begin
+      drain_tready <= 1'b1;
+    end else begin
+      drain_tready <= ready_rng.chance(drain_ready_percent);
+    end
     if (core_armed && rst_core_n && drain_tvalid && drain_tready) take_drain_beat();
   end
+
+  // after a stall longer than the chain, the output FIFO holds the next 16 beats of the subgrid, which
+  // then leave on 16 consecutive ready cycles
+  function automatic void check_burst();
+    if (!drain_tready) begin
+      drain_low_run++;
+      burst_length = 0;
+      return;
+    end
+    if (burst_length == 0) begin
+      burst_stall = drain_low_run;
+      burst_checked = burst_stall >= drain_stall_cycles && drain_beat >= 1 && drain_beat <= BEATS - FIFO_BEATS;
+      if (burst_checked) burst_count++;
+    end
+    if (burst_checked && burst_length < FIFO_BEATS && !drain_tvalid)
+      fail($sformatf("drain_tvalid low in ready cycle %0d after a stall of %0d cycles, at beat %0d of tile %0d",
+                     burst_length + 1, burst_stall, drain_beat + 1, drain_tile));
+    burst_length++;
+    drain_low_run = 0;
+  endfunction
 
   function automatic void take_drain_beat();
     int row;
@@ -696,6 +737,16 @@ module gridder_tb;
     $display("FIGURE cycles %0d", last_drain_cycle - first_offer_cycle);
     wait_quiet();
     check_counters();
+
+    // runs of 2, so that each buffer closes when a seventeenth run would start, in both buffers in turn
+    clear_drain_record();
+    stim.add_workload(3, 128, 16384);
+    stim.schedule(2, 0);
+    wait_drained(60000);
+    rate = measured_rate(0, 2, 128);
+    check_rate("short_runs_mvis_per_s", rate, 0.99 * formula_rate(128, 2, 16), 1.001 * formula_rate(128, 2, 0));
+    wait_quiet();
+    check_counters();
   endtask
 
   task automatic test_small_subgrids();
@@ -731,10 +782,45 @@ module gridder_tb;
     end
   endtask
 
+  // beats of one tile with idle gaps of 1 to 14 cycles never close the filling buffer, so nothing is
+  // dispatched, retired or drained until the input has been idle for 16 cycles after the last beat
+  task automatic check_open_buffer(input int tile, input int subgrids, input int size);
+    vis_item_t item;
+    logic [31:0] value;
+    int reads;
+    for (int k = 0; k < subgrids * size; k++) begin
+      item.data = stim.track(tile, 16384);
+      item.dest = 3'(tile);
+      item.last = (k % size == size - 1);
+      item.gap = 16'(1 + k % 14);
+      stim.queue.push_back(item);
+    end
+    drain_quiet = 1'b1;
+    reads = 0;
+    while (stim.queue.size() != 0) begin
+      read_register(vis_count_addr(tile), value);
+      if (stim.queue.size() != 0) begin
+        reads++;
+        if (value != 0)
+          fail($sformatf("VIS_COUNT[%0d] reads %0d while its beats, 1 to 14 idle cycles apart, fill one open buffer",
+                         tile, value));
+      end
+    end
+    drain_quiet = 1'b0;
+    if (reads < 2) fail($sformatf("only %0d VIS_COUNT reads while the staging buffer was open", reads));
+    wait_drained(20000);
+    wait_quiet();
+  endtask
+
   task automatic test_gaps();
     real rate;
     load_kernel_broadcast();
     set_enable(1'b1);
+
+    // three subgrids of one tile back to back in one open buffer, each ended by its TLAST
+    check_open_buffer(2, 3, 16);
+    check_counters();
+
     clear_drain_record();
     stim.add_workload(4, 128, 16384);
     first_offer_cycle = -1;
@@ -911,6 +997,17 @@ module gridder_tb;
     wait_drained(60000);
     drain_ready_percent = 100;
     wait_quiet();
+    check_counters();
+
+    // stalls of 40 cycles between bursts of 16 ready cycles
+    drain_pattern_phase = 0;
+    drain_low_run = 0;
+    drain_stall_cycles = 40;
+    stim.add_workload(1, 16, 16384);
+    run_and_check(20000);
+    drain_stall_cycles = 0;
+    $display("drain bursts: %0d checked after a stall", burst_count);
+    if (burst_count < 6 * TILES) fail($sformatf("only %0d drain bursts met the stall condition", burst_count));
     check_counters();
   endtask
 
@@ -1158,6 +1255,14 @@ module gridder_tb;
     last_drain_cycle = 0;
     drain_ready_percent = 100;
     drain_hold_low = 1'b0;
+    drain_stall_cycles = 0;
+    drain_pattern_phase = 0;
+    drain_low_run = 0;
+    burst_length = 0;
+    burst_stall = 0;
+    burst_checked = 1'b0;
+    burst_count = 0;
+    drain_quiet = 1'b0;
     vis_ready_low_run = 0;
     watch_tile = -1;
     watch_index = 0;

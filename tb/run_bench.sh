@@ -3,12 +3,14 @@
 #   tb/run_bench.sh                 build, then every run
 #   tb/run_bench.sh gaps reset_reg  build, then the runs named
 #   NO_BUILD=1 tb/run_bench.sh ...  reuse the last build
+#   RTL=DIR OUT=DIR tb/run_bench.sh  another copy of rtl/, built into another folder
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-out=build/bench
+out=${OUT:-build/bench}
+rtl=${RTL:-rtl}
 period_ns=0.889
 mkdir -p "$out/logs"
 
@@ -46,7 +48,7 @@ EOF
 fi
 
 if [[ "${NO_BUILD:-0}" != 1 ]]; then
-  sources=("$out/kit_cells.sv" rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv tb/macros/*.sv
+  sources=("$out/kit_cells.sv" "$rtl"/common/*.sv "$rtl"/tile/*.sv "$rtl"/top/*.sv tb/macros/*.sv
            model/gridder_model_pkg.sv tb/gridder_tb_pkg.sv tb/gridder_tb.sv)
   echo "building $out/obj/bench"
   verilator --binary --timing --timescale 1ns/1ps --top-module gridder_tb -o bench \
