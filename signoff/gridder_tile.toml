@@ -2,9 +2,18 @@ include = "signoff/gridder_tile.limits.toml"
 design = "designs/gridder_tile.json"
 
 [files]
-synth = "build/tile/synth/gridder_tile.v"
+synth = "build/tile/1_synth.v"
 def = "build/tile/final/gridder_tile.def"
 gds = "build/tile/final/gridder_tile.gds"
+
+# the top's memories, which the top's bench that tests the tile holds
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
 
 [[mode]]
 name = "func"
@@ -13,6 +22,31 @@ sdc = ["constraints/tile/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tile/shift.sdc"]
+
+# port budgets of the tile's constraints; the first entry that matches binds
+[[timing.port]]
+name = "bank_rd_data*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
 
 [[inserted]]
 hold = { scan_en = 0 }

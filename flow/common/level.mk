@@ -8,6 +8,7 @@ REPORTS = $(BUILD)/reports
 STAMPS  = $(BUILD)/stamps
 
 OPENROAD = openroad -no_splash -threads $(THREADS) -exit
+KLAYOUT  = klayout -zz
 
 RESULTS_DIR = $(BUILD)
 REPORTS_DIR = $(REPORTS)
@@ -18,6 +19,7 @@ FLOW_SETTINGS = DESIGN_NAME VERILOG_FILES VERILOG_TOP_PARAMS SDC_DIR SDC_MODES S
   SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LIBS ADDITIONAL_LEFS SYNTH_BLACKBOXES TECH_LEF SC_LEF \
   DONT_USE_CELLS NO_SCAN_TWIN SCAN_CELLS SCAN_SWAP CLOCK_GATE_CELL CLOCK_GATE_PATTERN BUFFER_CELL BUFFER_PATTERN INVERTER_PATTERN \
   PLACE_SITE TAP_CELL_NAME SET_RC_TCL MAKE_TRACKS PHYSICAL_CELLS PLATFORM_DIR \
+  TYPICAL_LIB_FILES RCX_RULES CELL_GDS KLAYOUT_TECH FILL_CELLS \
   $(foreach stage,synth $(STAGES),$($(stage)_SETTINGS))
 export $(sort $(FLOW_SETTINGS))
 
@@ -45,7 +47,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sum | $(LOGS) $(REPORTS)
 	$(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log
 
 # layout stages: each reads what the one before wrote
-stage_numbers = $(wordlist 1,$(words $(STAGES)),2 3 4 5 6 7 8 9)
+stage_numbers = $(wordlist 1,$(words $(STAGES)),2 3 4 5 6 7 8 9 10 11 12)
 stage_outputs = $(join $(addsuffix _,$(stage_numbers)),$(STAGES))
 stage_inputs  = $(BUILD)/1_synth.v $(patsubst %,$(BUILD)/%.odb,$(stage_outputs))
 
@@ -72,13 +74,14 @@ $(BUILD)/equiv/%.pass: $(BUILD)/%.v $(BUILD)/1_synth.v tools/equiv.sh tools/drop
 	$(EQUIVALENCE) $< $(BUILD)/1_synth.stages $(BUILD)/equiv/$* 2>&1 | tee $(LOGS)/equiv_$*.log
 	touch $@
 
-.PHONY: equiv-synth equiv-global equiv-place
+.PHONY: equiv-synth equiv-global equiv-place equiv-final
 equiv-synth: $(BUILD)/equiv/1_synth.pass
 equiv-global: $(BUILD)/equiv/$(filter %_global,$(stage_outputs)).pass
-equiv-place: $(BUILD)/equiv/$(lastword $(stage_outputs)).pass
+equiv-place: $(BUILD)/equiv/$(filter %_detail,$(stage_outputs)).pass
+equiv-final: $(BUILD)/equiv/$(lastword $(stage_outputs)).pass
 
 # views for the level above and a picture of the placed block
-placed = $(BUILD)/$(lastword $(stage_outputs))
+placed = $(BUILD)/$(filter %_detail,$(stage_outputs))
 $(BUILD)/$(DESIGN_NAME).lef: $(placed).odb flow/common/abstract.tcl
 	STAGE_INPUT=$< ABSTRACT_LEF=$@ $(PNR_SHELL) $(LOGS)/abstract.log flow/common/abstract.tcl
 
@@ -106,3 +109,39 @@ check-floorplan: $(CHECK_STAGE).odb flow/common/check_floorplan.tcl
 	$(check_floorplan)
 check-floorplan-global: $(BUILD)/$(filter %_global,$(stage_outputs)).odb flow/common/check_floorplan.tcl
 	$(check_floorplan)
+
+# the finished block: database, DEF, netlist and parasitics of the last
+# stage, and the stream of its DEF with the cells' own layout
+FINAL    = $(BUILD)/final/$(DESIGN_NAME)
+finished = $(BUILD)/$(lastword $(stage_outputs))
+$(FINAL).odb: $(finished).odb
+	mkdir -p $(dir $@)
+	for kind in def v spef; do cp $(finished).$$kind $(FINAL).$$kind; done
+	cp $< $@
+
+$(FINAL).gds: $(FINAL).odb flow/common/gds.py $(KLAYOUT_TECH) $(CELL_GDS)
+	$(KLAYOUT) -r flow/common/gds.py -rd design=$(DESIGN_NAME) -rd def_file=$(FINAL).def \
+	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  -rd cells="$(CELL_GDS) $(ADDITIONAL_GDS)" -rd out=$@ 2>&1 | tee $(LOGS)/gds.log
+
+$(BUILD)/final.png: $(FINAL).odb flow/common/picture.tcl
+	STAGE_INPUT=$(FINAL).def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(LOGS)/final_picture.log flow/common/picture.tcl
+
+.PHONY: final final-picture
+final: $(FINAL).odb $(FINAL).gds
+final-picture: $(BUILD)/final.png
+
+# views of the finished block for the level above, by the level's own
+# script; each corner in a session of its own
+VIEWS = $(BUILD)/views/$(DESIGN_NAME)
+$(VIEWS).lef: $(FINAL).odb flow/common/abstract.tcl
+	mkdir -p $(dir $@)
+	STAGE_INPUT=$< ABSTRACT_LEF=$@ $(PNR_SHELL) $(LOGS)/final_abstract.log flow/common/abstract.tcl
+
+$(VIEWS)_%.lib: $(FINAL).odb flow/$(LEVEL)/views.tcl flow/common/stage.tcl $(SDC_DIR)/func.sdc
+	mkdir -p $(dir $@)
+	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_LIBRARY=$@ $(PNR_SHELL) $(LOGS)/final_views_$*.log flow/$(LEVEL)/views.tcl
+
+.PHONY: final-views
+final-views: $(VIEWS).lef $(VIEWS)_slow.lib $(VIEWS)_fast.lib $(VIEWS)_typical.lib

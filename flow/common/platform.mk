@@ -16,14 +16,19 @@ corner_libs = $(foreach vt,$(ASAP7_USE_VT), \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
-SLOW_LIB_FILES = $(call corner_libs,SS)
-FAST_LIB_FILES = $(call corner_libs,FF)
+SLOW_LIB_FILES    = $(call corner_libs,SS)
+FAST_LIB_FILES    = $(call corner_libs,FF)
+TYPICAL_LIB_FILES = $(call corner_libs,TT)
 
 PLACE_SITE     = asap7sc7p5t
 TAP_CELL_NAME  = TAPCELL_ASAP7_75t_R
 SET_RC_TCL     = $(PLATFORM_DIR)/setRC.tcl
 MAKE_TRACKS    = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 RCX_RULES      = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# layout of the cells and the layer map of the stream
+CELL_GDS      = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH  = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # the kit bars the smallest drive strengths, which crowd the pins. Flops
 # without a scan twin of the same pins (DFFHQx4 has Q, SDFHx4 only QN), the
@@ -42,4 +47,5 @@ CLOCK_GATE_PATTERN = ICG*
 BUFFER_CELL        = BUFx2_ASAP7_75t_R
 BUFFER_PATTERN     = BUF* HB*
 INVERTER_PATTERN   = INV*
-PHYSICAL_CELLS     = TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+FILL_CELLS         = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+PHYSICAL_CELLS     = TAPCELL_ASAP7_75t_R $(FILL_CELLS)

@@ -30,16 +30,30 @@ proc read_constraints {mode file} {
   }
 }
 
-# one scene per mode at the slow corner
-proc read_timing {} {
+# one scene per mode and corner. The slow corner's scenes take the mode's
+# name, the others add the corner's (func_fast).
+proc read_timing {{corners slow}} {
   foreach mode [setting SDC_MODES] {
     read_constraints $mode [file join [setting SDC_DIR] $mode.sdc]
   }
-  foreach mode [setting SDC_MODES] {
-    define_scene $mode -mode $mode -liberty [concat [setting SLOW_LIB_FILES] [setting ADDITIONAL_LIBS]]
+  set ::flow_scenes {}
+  foreach corner $corners {
+    set libs [concat [setting [string toupper $corner]_LIB_FILES] [setting ADDITIONAL_LIBS]]
+    foreach mode [setting SDC_MODES] {
+      set scene [expr {$corner eq "slow" ? $mode : "${mode}_$corner"}]
+      define_scene $scene -mode $mode -liberty $libs
+      lappend ::flow_scenes $scene
+    }
   }
   source [setting SET_RC_TCL]
   set_dont_use [concat [setting DONT_USE_CELLS] [setting NO_SCAN_TWIN]]
+}
+
+proc flow_scenes {} {
+  if {[info exists ::flow_scenes]} {
+    return $::flow_scenes
+  }
+  return [setting SDC_MODES]
 }
 
 # after the clock tree the budgets follow the tree's mean arrival at the
@@ -51,9 +65,14 @@ proc reread_constraints {} {
   }
 }
 
-proc open_stage {} {
+proc open_stage {{corners slow}} {
   set input [setting STAGE_INPUT]
-  foreach lib [concat [setting SLOW_LIB_FILES] [setting ADDITIONAL_LIBS]] {
+  foreach corner $corners {
+    foreach lib [setting [string toupper $corner]_LIB_FILES] {
+      read_liberty $lib
+    }
+  }
+  foreach lib [setting ADDITIONAL_LIBS] {
     read_liberty $lib
   }
   if {[file extension $input] eq ".v"} {
@@ -66,7 +85,7 @@ proc open_stage {} {
   } else {
     read_db $input
   }
-  read_timing
+  read_timing $corners
 }
 
 proc save_stage {} {
@@ -76,19 +95,19 @@ proc save_stage {} {
   write_verilog -remove_cells [setting PHYSICAL_CELLS] $output.v
 }
 
-# each mode has its own scene. Cells are the logic cells; utilization counts
+# figures of each scene. Cells are the logic cells; utilization counts
 # taps and macros too, as sign-off does, and no fill.
 proc stage_metrics {} {
   set metrics {}
-  foreach mode [setting SDC_MODES] {
-    set setup [worst_slack -max -scene $mode]
-    set hold [worst_slack -min -scene $mode]
-    dict set metrics ${mode}_setup_wns_ps [format %.1f [expr {min(0.0, $setup)}]]
-    dict set metrics ${mode}_setup_tns_ps [format %.1f [total_negative_slack -max -scene $mode]]
-    dict set metrics ${mode}_hold_wns_ps [format %.1f [expr {min(0.0, $hold)}]]
-    dict set metrics ${mode}_hold_tns_ps [format %.1f [total_negative_slack -min -scene $mode]]
-    dict set metrics ${mode}_setup_slack_ps [format %.1f $setup]
-    dict set metrics ${mode}_hold_slack_ps [format %.1f $hold]
+  foreach scene [flow_scenes] {
+    set setup [worst_slack -max -scene $scene]
+    set hold [worst_slack -min -scene $scene]
+    dict set metrics ${scene}_setup_wns_ps [format %.1f [expr {min(0.0, $setup)}]]
+    dict set metrics ${scene}_setup_tns_ps [format %.1f [total_negative_slack -max -scene $scene]]
+    dict set metrics ${scene}_hold_wns_ps [format %.1f [expr {min(0.0, $hold)}]]
+    dict set metrics ${scene}_hold_tns_ps [format %.1f [total_negative_slack -min -scene $scene]]
+    dict set metrics ${scene}_setup_slack_ps [format %.1f $setup]
+    dict set metrics ${scene}_hold_slack_ps [format %.1f $hold]
   }
   set block [ord::get_db_block]
   set cells 0
@@ -124,7 +143,27 @@ proc stage_metrics {} {
   return $metrics
 }
 
-# figures and worst paths of the stage at the slow corner
+# earliest and latest arrival at the register clock pins of each scene,
+# derates included, and the clock reports
+proc clock_metrics {} {
+  set metrics {}
+  set report [file join [setting REPORTS_DIR] [file tail [setting STAGE_OUTPUT]].clock.rpt]
+  set stream [open $report w]
+  foreach scene [flow_scenes] {
+    with_output_to_variable latency {report_clock_latency -scenes $scene -digits 1}
+    with_output_to_variable setup {report_clock_skew -scenes $scene -digits 1}
+    with_output_to_variable hold {report_clock_skew -hold -scenes $scene -digits 1}
+    puts $stream "scene $scene\n$latency\n$setup\n$hold"
+    if {[regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n\s*([-0-9.]+) skew} $latency -> early late skew]} {
+      dict set metrics ${scene}_clock_latency_ps "$early:$late"
+      dict set metrics ${scene}_clock_skew_ps $skew
+    }
+  }
+  close $stream
+  return $metrics
+}
+
+# figures and worst paths of the stage in each scene
 proc report_stage {{extra {}}} {
   set output [setting STAGE_OUTPUT]
   set name [file tail $output]
@@ -138,11 +177,11 @@ proc report_stage {{extra {}}} {
   }
   close $stream
 
-  foreach mode [setting SDC_MODES] {
-    report_checks -scenes $mode -path_delay max -group_path_count 10 -fields {fanout slew cap} \
-      -digits 1 > $reports/$name.$mode.setup.rpt
-    report_checks -scenes $mode -path_delay min -group_path_count 10 -digits 1 \
-      > $reports/$name.$mode.hold.rpt
+  foreach scene [flow_scenes] {
+    report_checks -scenes $scene -path_delay max -group_path_count 10 -fields {fanout slew cap} \
+      -digits 1 > $reports/$name.$scene.setup.rpt
+    report_checks -scenes $scene -path_delay min -group_path_count 10 -digits 1 \
+      > $reports/$name.$scene.hold.rpt
   }
   report_cell_usage > $reports/$name.cells.rpt
   puts "$name: [join [lmap {key value} $metrics {string cat $key=$value}] { }]"

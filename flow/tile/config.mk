@@ -38,9 +38,37 @@ global_SCRIPTS  = flow/common/scan.tcl
 detail_SETTINGS =
 detail_SCRIPTS  = flow/common/scan.tcl
 
+# clock tree and the repair behind it, at both corners. The hold margin is
+# kept on estimated wires, and routing takes 3 to 8 ps of it; the rest
+# covers the tile's paths in the top's flat timing, which read a few ps
+# worse than the tile alone.
+PORT_BUFFER_CELL        = BUFx2_ASAP7_75t_R
+CTS_BUFFERS             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER         = BUFx12_ASAP7_75t_L
+CTS_MAX_SKEW            = 30
+CTS_MAX_SLEW            = 50
+CLOCK_WIRE_LAYER        = M5
+MIN_CLOCK_ROUTING_LAYER = M4
+SETUP_SLACK_MARGIN      = 5
+HOLD_SLACK_MARGIN       = 15
+cts_SETTINGS = PORT_BUFFER_CELL CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_WIRE_LAYER \
+  MIN_CLOCK_ROUTING_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+cts_SCRIPTS  = flow/common/scan.tcl
+
+# global route. ASAP7's own capacity cut on every routing layer.
+ROUTING_LAYER_ADJUSTMENT = 0.25
+groute_SETTINGS = $(cts_SETTINGS) ROUTING_LAYER_ADJUSTMENT
+
+# detailed route
+DETAILED_ROUTE_ITERATIONS = 64
+route_SETTINGS = $(cts_SETTINGS) DETAILED_ROUTE_ITERATIONS RCX_RULES
+
+# fill and the final figures at every corner
+finish_SETTINGS = FILL_CELLS RCX_RULES
+
 # equivalence
 EQUIV_CLOCKS       = clk_core
 EQUIV_CONSTANTS    = scan_en=0
 EQUIV_REMOVE_PORTS = scan_out
 
-STAGES = floorplan grid scan global detail
+STAGES = floorplan grid scan global detail cts groute route finish
