@@ -13,3 +13,11 @@ top-3-power-grid,top,eec5ee0-dirty,6_detail,,,,,,,,"LANES = 2; static drop VDD 0
 top-5-lanes,top,eec5ee0-dirty,5_global,0.0,0.0,-10.2,,,4069.9,27996,"LANES = 4: 64 banks in two columns a slot; slack +43.6 ps func; stand-in four-lane tile"
 top-5-lanes,top,eec5ee0-dirty,6_detail,0.0,0.0,-10.1,0,,4307.1,33118,"slack +122.0 ps func; 4098 tie-high cells on the write masks; drop VDD 0.91% VSS 0.85% at 396 mW estimated; die 501.0 x 246.2 um"
 top-5-lanes,top,eec5ee0-dirty,6_detail,0.0,0.0,-18.6,114,,5270.0,42974,"placed four-lane tile and its slow view: slack +44.7 ps func (5_global -36.3 ps); 11497 buffers on tile outputs; drop VDD 0.93% VSS 0.97%"
+tile-8,tile,0b5ba93-dirty,9_route,0.0,0.0,2.3,0,0,4240.4,27605,"clock tree, global and detailed route, fill, GDS and views; hold margin 10 ps; sign-off timing PASS: setup +30.6 ps SS, hold +2.3 ps FF"
+tile-9,tile,0b5ba93-dirty,9_route,0.0,0.0,11.8,0,0,4260.8,27998,"hold margin 15 ps after the tree and at global route: routed FF hold +2.4 -> +11.8 ps (flow's extraction)"
+tile-10,tile,4cfb86b-dirty,10_finish,0.0,0.0,13.1,0,0,4260.6,27863,"VDD strap at the east edge: drop VDD 0.528% -> 0.279%, VSS 0.322% at 9.91 mW; sign-off setup +30.2 ps SS, hold +13.1 ps FF"
+top-6-scan-constraints,top,a335666-dirty,7_detail,0.0,0.0,,,,,37174,"reset copy allowed, scan_en and crossings bounded on their own: shift setup -4048.8 -> +460.0 ps; 78 tie cells for 4872; nine chains, 5968 flops"
+top-7-congestion,top,a335666-dirty,9_groute,0.0,0.0,10.0,44,,5942.2,39313,"routed tile view: no bank net buffered; channels 6 -> 9 um; SRAM M5 pitch 3.36 um; cuts M2 0.2 M3-M5 0.15 M6-M7 0.1; no slew repair on routes; first route 31606 -> 44 overflow"
+top-8-clock-tree,top,a335666-dirty,8_cts,0.0,0.0,10.0,,,5800.7,38091,"SRAM gates ICGx4, a branch per bank column: SRAM clocks -25..+15 ps of 50 ps lead; latency 206.7-450.2 ps SS; clock pin slew 75 ps"
+top-9-route,top,a335666-dirty,11_finish,0.0,0.0,5.2,44,0,5942.2,39313,"drain pins off the notch obstruction: 268 -> 0 violations; setup +77.0 ps SS, hold +25.4 SS +5.2 FF (flow); fill, GDS with tile merged, abstract with notch"
+tile-11,tile,4cfb86b-dirty,10_finish,0.0,0.0,13.1,0,0,4260.6,27863,"whole sign-off: SIGNOFF PASS with --record (first run FAIL on record alone); setup +30.2 ps SS, hold +13.1 ps FF, drop 0.322%, 9.91 mW"
