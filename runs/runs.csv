@@ -17,7 +17,7 @@ tile-8,tile,0b5ba93-dirty,9_route,0.0,0.0,2.3,0,0,4240.4,27605,"clock tree, glob
 tile-9,tile,0b5ba93-dirty,9_route,0.0,0.0,11.8,0,0,4260.8,27998,"hold margin 15 ps after the tree and at global route: routed FF hold +2.4 -> +11.8 ps (flow's extraction)"
 tile-10,tile,4cfb86b-dirty,10_finish,0.0,0.0,13.1,0,0,4260.6,27863,"VDD strap at the east edge: drop VDD 0.528% -> 0.279%, VSS 0.322% at 9.91 mW; sign-off setup +30.2 ps SS, hold +13.1 ps FF"
 top-6-scan-constraints,top,a335666-dirty,7_detail,0.0,0.0,,,,,37174,"reset copy allowed, scan_en and crossings bounded on their own: shift setup -4048.8 -> +460.0 ps; 78 tie cells for 4872; nine chains, 5968 flops"
-top-7-congestion,top,a335666-dirty,9_groute,0.0,0.0,10.0,44,,5942.2,39313,"routed tile view: no bank net buffered; channels 6 -> 9 um; SRAM M5 pitch 3.36 um; cuts M2 0.2 M3-M5 0.15 M6-M7 0.1; no slew repair on routes; first route 31606 -> 44 overflow"
-top-8-clock-tree,top,a335666-dirty,8_cts,0.0,0.0,10.0,,,5800.7,38091,"SRAM gates ICGx4, a branch per bank column: SRAM clocks -25..+15 ps of 50 ps lead; latency 206.7-450.2 ps SS; clock pin slew 75 ps"
-top-9-route,top,a335666-dirty,11_finish,0.0,0.0,5.2,44,0,5942.2,39313,"drain pins off the notch obstruction: 268 -> 0 violations; setup +77.0 ps SS, hold +25.4 SS +5.2 FF (flow); fill, GDS with tile merged, abstract with notch"
+top-7-congestion,top,a335666-dirty,9_groute,0.0,0.0,10.6,96,,5940.9,39733,"routed tile view: no bank net buffered; channels 6 -> 9 um; SRAM M5 pitch 3.36 um; cuts M2 0.2 M3-M5 0.15 M6-M7 0.1; no slew repair on routes; first route 31606 -> 90 overflow, last 96 in 63 gcells"
+top-8-clock-tree,top,a335666-dirty,8_cts,0.0,0.0,10.1,,,5808.7,38443,"SRAM gates ICGx4, a branch per bank column: SRAM clocks -12..+14 ps of the 50 ps lead; latency 204.5-428.5 ps SS routed; clock pin slew 72 ps"
+top-9-route,top,a335666-dirty,11_finish,0.0,0.0,8.2,96,0,5940.9,39733,"drain pins off the notch obstruction: 268 -> 0 violations; port buffers; setup +87.3 ps SS, hold +27.5 SS +8.2 FF (flow); fill, GDS with tile merged, abstract with notch"
 tile-11,tile,4cfb86b-dirty,10_finish,0.0,0.0,13.1,0,0,4260.6,27863,"whole sign-off: SIGNOFF PASS with --record (first run FAIL on record alone); setup +30.2 ps SS, hold +13.1 ps FF, drop 0.322%, 9.91 mW"

@@ -67,12 +67,12 @@ set_input_delay {*}$reg -min 0 [get_ports {scan_in[8]}]
 set_false_path -setup -from [get_ports scan_in*]
 
 # scan_out shows the last flop of a chain, which only the shift mode uses.
-# It keeps the whole cycle here rather than an exception, because the top's
-# chains are stitched after placement and an exception would match no path
-# before that.
-set_output_delay {*}$core -max 0 $core_scan_out
+# It keeps nearly the whole cycle here rather than an exception, because the
+# top's chains are stitched after placement and an exception would match no
+# path before that.
+set_output_delay {*}$core -max 100 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_output_delay {*}$reg -max 0 [get_ports {scan_out[8]}]
+set_output_delay {*}$reg -max 100 [get_ports {scan_out[8]}]
 set_output_delay {*}$reg -min 0 [get_ports {scan_out[8]}]
 
 # resets
@@ -88,12 +88,29 @@ set_max_delay 889 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # crossings between clk_core and clk_reg
-# the request and acknowledge levels pass two-stage synchronizers and the
-# fields that they qualify are held while they cross. Each crossing path is
-# bounded to one clk_core period, which is shorter than the synchronizer's
-# latency in either clock, so the held fields settle before the level is
-# seen. No hold check applies across the asynchronous clocks.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# Each crossing of the register port is bounded on its own, from its
+# launching flops to its first capturing flops, to one clk_core period. That
+# is shorter than the latency of either synchronizer, so the held fields and
+# the read data settle before the level that qualifies them is seen. The
+# clocks are asynchronous, so these paths have no hold check. No other path
+# crosses between the two clocks.
+
+# request level into its clk_core synchronizer
+set_max_delay 889 -ignore_clock_latency -from [get_cells u_reg_port.request*] \
+  -to [get_cells u_reg_core.u_request_sync.stage_first*]
+set_false_path -hold -from [get_cells u_reg_port.request*] -to [get_cells u_reg_core.u_request_sync.stage_first*]
+
+# address, direction and write data, held while the request is high and
+# taken in clk_core only behind the synchronized request
+set_max_delay 889 -ignore_clock_latency -from [get_cells u_reg_port.held_*] -to [get_cells u_reg_core.access_*]
+set_false_path -hold -from [get_cells u_reg_port.held_*] -to [get_cells u_reg_core.access_*]
+
+# acknowledge level into its clk_reg synchronizer
+set_max_delay 889 -ignore_clock_latency -from [get_cells u_reg_core.core_ack*] \
+  -to [get_cells u_reg_port.u_ack_sync.stage_first*]
+set_false_path -hold -from [get_cells u_reg_core.core_ack*] -to [get_cells u_reg_port.u_ack_sync.stage_first*]
+
+# read data, held while the acknowledge is high and taken in clk_reg only
+# behind the synchronized acknowledge
+set_max_delay 889 -ignore_clock_latency -from [get_cells u_reg_core.core_rdata*] -to [get_cells u_reg_port.rdata*]
+set_false_path -hold -from [get_cells u_reg_core.core_rdata*] -to [get_cells u_reg_port.rdata*]

@@ -43,7 +43,11 @@ set_input_delay {*}$reg -min 0 $reg_in
 set_output_delay {*}$reg -max 4500 $reg_out
 set_output_delay {*}$reg -min 0 $reg_out
 
-# scan_en also enables the clk_reg chain and its clock gates
+# scan_en is static while the chains capture and changes only between
+# shifts, which the tester paces at 10 ns. It enables the scan flops and
+# clock gates of both clocks, so it is timed against each clock on its own,
+# 4.5 ns each way like every other port of this mode. Its paths into one
+# clock's flops are not crossings, so the bounds below do not reach them.
 set_input_delay {*}$reg -max 4500 -add_delay [get_ports scan_en]
 set_input_delay {*}$reg -min 0 -add_delay [get_ports scan_en]
 
@@ -58,9 +62,29 @@ set_max_delay 889 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # crossings between clk_core and clk_reg
-# bounded as in func, and without hold checks across the asynchronous
-# clocks. No chain crosses between the clocks.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# Each crossing of the register port is bounded on its own, from its
+# launching flops to its first capturing flops, to one clk_core period. That
+# is shorter than the latency of either synchronizer, so the held fields and
+# the read data settle before the level that qualifies them is seen. The
+# clocks are asynchronous, so these paths have no hold check. No other path
+# crosses between the two clocks.
+
+# request level into its clk_core synchronizer
+set_max_delay 889 -ignore_clock_latency -from [get_cells u_reg_port.request*] \
+  -to [get_cells u_reg_core.u_request_sync.stage_first*]
+set_false_path -hold -from [get_cells u_reg_port.request*] -to [get_cells u_reg_core.u_request_sync.stage_first*]
+
+# address, direction and write data, held while the request is high and
+# taken in clk_core only behind the synchronized request
+set_max_delay 889 -ignore_clock_latency -from [get_cells u_reg_port.held_*] -to [get_cells u_reg_core.access_*]
+set_false_path -hold -from [get_cells u_reg_port.held_*] -to [get_cells u_reg_core.access_*]
+
+# acknowledge level into its clk_reg synchronizer
+set_max_delay 889 -ignore_clock_latency -from [get_cells u_reg_core.core_ack*] \
+  -to [get_cells u_reg_port.u_ack_sync.stage_first*]
+set_false_path -hold -from [get_cells u_reg_core.core_ack*] -to [get_cells u_reg_port.u_ack_sync.stage_first*]
+
+# read data, held while the acknowledge is high and taken in clk_reg only
+# behind the synchronized acknowledge
+set_max_delay 889 -ignore_clock_latency -from [get_cells u_reg_core.core_rdata*] -to [get_cells u_reg_port.rdata*]
+set_false_path -hold -from [get_cells u_reg_core.core_rdata*] -to [get_cells u_reg_port.rdata*]

@@ -97,7 +97,7 @@ $(BUILD)/$(DESIGN_NAME)_%.lib: $(placed).odb flow/common/views.tcl $(SDC_DIR)/fu
 .PHONY: place abstract views picture
 place: $(placed).odb
 abstract: $(BUILD)/$(DESIGN_NAME).lef
-views: $(BUILD)/$(DESIGN_NAME)_slow.lib $(BUILD)/$(DESIGN_NAME)_fast.lib
+views: $(BUILD)/$(DESIGN_NAME)_slow.lib $(BUILD)/$(DESIGN_NAME)_fast.lib $(BUILD)/$(DESIGN_NAME)_typical.lib
 picture: $(placed).png
 
 # floorplan and scan targets, on the placed block, on the global placement

@@ -7,29 +7,40 @@ SDC_FILE         = $(SDC_DIR)/func.sdc
 SYNTH_BLACKBOXES = gridder_tile
 synth_SETTINGS   = SYNTH_BLACKBOXES
 
-# macros: the grid and staging SRAMs and the placed tile's views
+# The core reset's copy in clk_reg is asserted at its flops' clear pins, so
+# the top allows the one flop with set and clear. It and every synchronizer
+# stage stay off the chains.
+NO_SCAN_TWIN = DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL*
+
+# macros: the grid and staging SRAMs, whose views are typical only, and the
+# tile's views by corner, which flow/top/rules.mk copies from the tile's build
 TILE_MACRO       = gridder_tile
 BANK_MACRO       = fakeregfile_64x64
 STAGING_MACRO    = fakeram_256x64
-TILE_LEF        ?= build/tile/gridder_tile.lef
-TILE_LIB        ?= build/tile/gridder_tile_slow.lib
+TILE_LEF         = $(TILE_VIEWS)/$(TILE_MACRO).lef
+TILE_SLOW_LIB    = $(TILE_VIEWS)/$(TILE_MACRO)_slow.lib
+TILE_FAST_LIB    = $(TILE_VIEWS)/$(TILE_MACRO)_fast.lib
+TILE_TYPICAL_LIB = $(TILE_VIEWS)/$(TILE_MACRO)_typical.lib
+SRAM_LIBS        = $(LIB_DIR)/$(BANK_MACRO).lib $(LIB_DIR)/$(STAGING_MACRO).lib
 ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef $(PLATFORM_DIR)/lef/$(STAGING_MACRO).lef $(TILE_LEF)
-ADDITIONAL_LIBS  = $(LIB_DIR)/$(BANK_MACRO).lib $(LIB_DIR)/$(STAGING_MACRO).lib $(TILE_LIB)
-top_SETTINGS     = ADDITIONAL_LEFS ADDITIONAL_LIBS SLOW_LIB_FILES SDC_MODES DONT_USE_CELLS NO_SCAN_TWIN SET_RC_TCL \
-  TILE_MACRO BANK_MACRO STAGING_MACRO
-top_SCRIPTS      = flow/top/setup.tcl
+ADDITIONAL_LIBS  = $(SRAM_LIBS) $(TILE_SLOW_LIB)
+top_SETTINGS     = ADDITIONAL_LEFS ADDITIONAL_LIBS SLOW_LIB_FILES FAST_LIB_FILES SRAM_LIBS TILE_SLOW_LIB \
+  TILE_FAST_LIB SDC_MODES DONT_USE_CELLS NO_SCAN_TWIN SET_RC_TCL TILE_MACRO BANK_MACRO STAGING_MACRO
+top_SCRIPTS      = flow/top/setup.tcl $(TILE_FAST_LIB)
 
 # floorplan
-CORE_MARGIN        = 1.08
-EDGE_MARGIN        = 2.0
-BANK_CHANNEL       = 6.0
-SLOT_CHANNEL       = 6.0
-ROW_GAP            = 9.5
-MACRO_HALO         = 0.54
-ROW_HALO           = 1.08
-TAPCELL_DISTANCE   = 25
+CORE_MARGIN         = 1.08
+EDGE_MARGIN         = 2.0
+BANK_CHANNEL        = 9.0
+SLOT_CHANNEL        = 9.0
+ROW_GAP             = 10.5
+MACRO_HALO          = 0.54
+ROW_HALO            = 1.08
+NOTCH_PIN_CLEARANCE = 0.144
+TAPCELL_DISTANCE    = 25
 floorplan_SETTINGS = $(top_SETTINGS) TECH_LEF SC_LEF PLACE_SITE MAKE_TRACKS TAP_CELL_NAME PHYSICAL_CELLS \
-  CORE_MARGIN EDGE_MARGIN BANK_CHANNEL SLOT_CHANNEL ROW_GAP MACRO_HALO ROW_HALO TAPCELL_DISTANCE
+  CORE_MARGIN EDGE_MARGIN BANK_CHANNEL SLOT_CHANNEL ROW_GAP MACRO_HALO ROW_HALO NOTCH_PIN_CLEARANCE \
+  TAPCELL_DISTANCE
 floorplan_SCRIPTS  = $(top_SCRIPTS) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 
 # pins
@@ -44,13 +55,80 @@ PDN_PIN_LAYER  = M9
 power_SETTINGS = $(top_SETTINGS) PDN_PIN_LAYER
 power_SCRIPTS  = $(top_SCRIPTS)
 
-# placement
+# scan: the synchronizers and the core reset's copy in clk_reg stay plain,
+# and the macros, which the swap would take for flops, are left out
+SCAN_EXCLUDE   = u_reset_core_reg.* *sync.stage_* u_tile* *.u_macro
+scan_SETTINGS  = $(top_SETTINGS) SCAN_EXCLUDE
+scan_SCRIPTS   = $(top_SCRIPTS) flow/common/scan.tcl
+
+# placement, with the chains stitched after the first pass
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 PLACE_DENSITY     = 0.55
-global_SETTINGS   = $(top_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
-global_SCRIPTS    = $(top_SCRIPTS)
-detail_SETTINGS   = $(top_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-detail_SCRIPTS    = $(top_SCRIPTS)
+global_SETTINGS   = $(top_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SCAN_EXCLUDE \
+  ROUTING_LAYER_ADJUSTMENT
+global_SCRIPTS    = $(top_SCRIPTS) flow/common/scan.tcl flow/top/chains.tcl
 
-STAGES = floorplan pins power global detail
+# detailed placement, with a buffer at every port
+BANK_GATE_SETBACK = 2.0
+PORT_BUFFER_CELL  = BUFx2_ASAP7_75t_R
+detail_SETTINGS   = $(top_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT \
+  BANK_GATE_SETBACK PORT_BUFFER_CELL
+detail_SCRIPTS    = $(top_SCRIPTS) flow/common/scan.tcl
+
+# clock tree and the repair behind it, at both corners. The SRAM clock pins
+# lead the tile port flops of their slot by SRAM_CLOCK_LEAD.
+CTS_BUFFERS             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER         = BUFx12_ASAP7_75t_L
+CTS_MAX_SKEW            = 30
+CTS_MAX_SLEW            = 50
+CTS_CLUSTER_DIAMETER    = 40
+CLOCK_WIRE_LAYER        = M5
+MIN_CLOCK_ROUTING_LAYER = M4
+SRAM_CLOCK_LEAD         = 50
+SRAM_CLOCK_TOLERANCE    = 8
+SRAM_CLOCK_HEAD         = BUFx4_ASAP7_75t_L
+SRAM_CLOCK_LONG_WAY     = 60
+SRAM_CLOCK_BUFFER       = BUFx12_ASAP7_75t_L
+SRAM_CLOCK_GATE_CELL    = ICGx4_ASAP7_75t_L
+SETUP_SLACK_MARGIN      = 5
+HOLD_SLACK_MARGIN       = 10
+cts_SETTINGS = $(top_SETTINGS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_DIAMETER \
+  CLOCK_WIRE_LAYER MIN_CLOCK_ROUTING_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER SRAM_CLOCK_LEAD \
+  SRAM_CLOCK_TOLERANCE SRAM_CLOCK_HEAD SRAM_CLOCK_LONG_WAY SRAM_CLOCK_BUFFER SRAM_CLOCK_GATE_CELL \
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+cts_SCRIPTS  = $(top_SCRIPTS) flow/common/scan.tcl flow/top/chains.tcl flow/top/clock.tcl
+
+# global route. ASAP7's own capacity cut on the lower layers, which carry
+# the cells' pins, and a smaller one on M6 and M7, which carry the top's
+# wires over the banks and the tiles. Placement sees the same capacity.
+ROUTING_LAYER_ADJUSTMENT = M2 0.2 M3-M5 0.15 M6-M7 0.1
+groute_SETTINGS = $(cts_SETTINGS) ROUTING_LAYER_ADJUSTMENT
+groute_SCRIPTS  = $(top_SCRIPTS)
+
+# detailed route, stopped where it does not converge. The global route ends
+# with some 40 to 100 tracks over, most of them in one spot of the channel
+# between the rows under tile 1, where no gcell edge is short of tracks; more
+# than ROUTE_OVERFLOW_LIMIT stops the stage.
+DETAILED_ROUTE_ITERATIONS = 64
+DETAILED_ROUTE_SECONDS    = 5400
+ROUTE_OVERFLOW_LIMIT      = 128
+route_SETTINGS = $(cts_SETTINGS) DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_SECONDS ROUTE_OVERFLOW_LIMIT RCX_RULES
+route_SCRIPTS  = $(top_SCRIPTS)
+
+# fill and the final database
+finish_SETTINGS = $(top_SETTINGS) FILL_CELLS RCX_RULES
+finish_SCRIPTS  = $(top_SCRIPTS)
+
+# hand-off views, each corner's with the tile's view of that corner
+export TILE_TYPICAL_LIB TYPICAL_LIB_FILES
+
+# equivalence, with scan held off and the scan outputs left out
+EQUIV_CLOCKS       = clk_core clk_reg
+EQUIV_CONSTANTS    = scan_en=0
+EQUIV_REMOVE_PORTS = scan_out
+
+STAGES = floorplan pins power scan global detail cts groute route finish
+
+# the tile's views, the hand-off and the static drop
+include flow/top/rules.mk

@@ -205,10 +205,13 @@ source [setting MAKE_TRACKS]
 # cells and to wires on every layer, so that the abstract can carry it as an
 # obstruction.
 set notch_box [list $notch_x 0 $die_width $notch_y]
+# The drain pins stand on the notch's top edge, so the routing obstructions
+# stop NOTCH_PIN_CLEARANCE below it, or each pin would touch one.
 create_blockage -region $notch_box
+set obstruction_box [list $notch_x 0 $die_width [expr {$notch_y - [setting NOTCH_PIN_CLEARANCE]}]]
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
-    create_obstruction -region $notch_box -layer [$layer getName]
+    create_obstruction -region $obstruction_box -layer [$layer getName]
   }
 }
 # Rows just above the notch are cut back with it, as beside a macro, so that
@@ -286,6 +289,24 @@ tapcell -distance [setting TAPCELL_DISTANCE] \
   -tapcell_master [setting TAP_CELL_NAME] \
   -halo_width_x $macro_halo \
   -halo_width_y $row_halo
+
+# write-mask ties
+# Synthesis ties all 4,096 write-mask pins to one constant, and repair would
+# give each pin a tie cell of its own. Each bank gets one tie cell instead,
+# which placement puts beside its pins, and its net is kept whole.
+set tie_master [$db findMaster TIEHIx1_ASAP7_75t_R]
+foreach bank $banks {
+  set tie [odb::dbInst_create $block $tie_master [$bank getName]_mask_tie]
+  set net [odb::dbNet_create $block [$bank getName]_mask_high]
+  [$tie findITerm H] connect $net
+  foreach iterm [$bank getITerms] {
+    if {[string match wmask_in* [[$iterm getMTerm] getName]]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  $net setDoNotTouch 1
+}
 
 check_macros
 save_stage

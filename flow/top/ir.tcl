@@ -58,6 +58,37 @@ foreach net {VDD VSS} shift {0.25 0.75} volts [list $supply 0.0] {
   close $stream
 }
 
+# The same bumps as sign-off's feed points: a point on each M9 strap of the
+# bump's rail that passes under the bump, at the bump's centre.
+set stream [open $reports/$name.sources.toml w]
+foreach net {VDD VSS} {
+  set straps {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+  set straps [lsort -real -unique $straps]
+  set points {}
+  set source [open [dict get $files $net]]
+  foreach line [split [read $source] \n] {
+    if {[scan $line "%f, %f, %f" x y size] != 3} {
+      continue
+    }
+    foreach strap $straps {
+      if {abs($strap - $x) <= $size / 2} {
+        lappend points [format {["M9", %.3f, %.3f]} $strap $y]
+      }
+    }
+  }
+  close $source
+  puts $stream "sources.$net = \[[join $points {, }]\]"
+  puts "ir: $net fed at [llength $points] points under its bumps"
+}
+close $stream
+
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -vsrc [dict get $files $net] \
     -voltage_file $reports/$name.[string tolower $net].voltage.csv

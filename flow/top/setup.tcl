@@ -4,24 +4,38 @@ set tile_master [setting TILE_MACRO]
 set bank_master [setting BANK_MACRO]
 set staging_master [setting STAGING_MACRO]
 
-# The macros' views come after the cells' own, whose units the constraints
-# take.
-proc read_top_timing {} {
-  set libs [concat [setting SLOW_LIB_FILES] [setting ADDITIONAL_LIBS]]
-  foreach lib $libs {
-    read_liberty $lib
+# One scene per mode and corner, named as the common stages name them
+# (func, func_fast). The cells' own views come first, whose units the
+# constraints take, then the SRAMs' typical views, which serve every corner,
+# and the tile's view of the corner.
+proc read_top_timing {{corners slow}} {
+  set ::flow_scenes {}
+  foreach corner $corners {
+    set libs [concat [setting [string toupper $corner]_LIB_FILES] [setting SRAM_LIBS] \
+      [setting TILE_[string toupper $corner]_LIB]]
+    foreach lib $libs {
+      if {![info exists ::read_libs($lib)]} {
+        read_liberty $lib
+        set ::read_libs($lib) 1
+      }
+    }
+    dict set ::corner_libs $corner $libs
   }
   foreach mode [setting SDC_MODES] {
     read_constraints $mode [file join [setting SDC_DIR] $mode.sdc]
   }
-  foreach mode [setting SDC_MODES] {
-    define_scene $mode -mode $mode -liberty $libs
+  foreach corner $corners {
+    foreach mode [setting SDC_MODES] {
+      set scene [expr {$corner eq "slow" ? $mode : "${mode}_$corner"}]
+      define_scene $scene -mode $mode -liberty [dict get $::corner_libs $corner]
+      lappend ::flow_scenes $scene
+    }
   }
   source [setting SET_RC_TCL]
   set_dont_use [concat [setting DONT_USE_CELLS] [setting NO_SCAN_TWIN]]
 }
 
-proc open_top_stage {} {
+proc open_top_stage {{corners slow}} {
   set input [setting STAGE_INPUT]
   if {[file extension $input] eq ".v"} {
     read_lef [setting TECH_LEF]
@@ -33,7 +47,7 @@ proc open_top_stage {} {
   } else {
     read_db $input
   }
-  read_top_timing
+  read_top_timing $corners
 }
 
 proc microns {dbu} {

@@ -1,0 +1,66 @@
+# tile views
+# The top takes the newest views that the tile flow has written: those of the
+# routed tile under build/tile/views once its LEF and every corner's Liberty
+# are there, else those of the placed tile. One set is taken whole, so that
+# the LEF and the timing views always come from the same layout. They are
+# copied here, so that a tile run in progress leaves the top's inputs alone,
+# and a copy changes only when the content does.
+TILE_BUILD      = build/tile
+TILE_VIEW_FILES = $(TILE_MACRO).lef $(TILE_MACRO)_slow.lib $(TILE_MACRO)_fast.lib $(TILE_MACRO)_typical.lib
+TILE_ROUTED     = $(TILE_BUILD)/views
+TILE_SOURCE     = $(if $(filter $(words $(TILE_VIEW_FILES)),$(words $(wildcard $(addprefix $(TILE_ROUTED)/,$(TILE_VIEW_FILES))))),$(TILE_ROUTED),$(TILE_BUILD))
+TILE_VIEWS      = build/top/tile_views
+
+$(TILE_VIEWS):
+	mkdir -p $@
+
+$(TILE_VIEWS)/%: FORCE | $(TILE_VIEWS)
+	@if [ ! -f $(TILE_SOURCE)/$* ]; then \
+	  echo "no tile view $(TILE_SOURCE)/$*: run make LEVEL=tile views" >&2; exit 1; \
+	fi
+	@if ! cmp -s $(TILE_SOURCE)/$* $@; then cp $(TILE_SOURCE)/$* $@; echo "tile view $@ from $(TILE_SOURCE)"; fi
+
+# the tile's stream, merged into its eight instances once the tile is routed
+TILE_GDS = $(TILE_BUILD)/final/$(TILE_MACRO).gds
+
+# hand-off of the top: the stream with the tile's own layout, the abstract
+# with the notch, the timing views by corner and the constraints, beside the
+# database, DEF, netlist and parasitics that the common final target copies
+HANDOFF = build/top/handoff/$(DESIGN_NAME)
+TOP_FINAL = build/top/final/$(DESIGN_NAME)
+
+$(HANDOFF).gds: $(TOP_FINAL).odb flow/top/gds.py $(KLAYOUT_TECH) $(CELL_GDS) $(TILE_GDS)
+	mkdir -p $(dir $@)
+	$(KLAYOUT) -r flow/top/gds.py -rd design=$(DESIGN_NAME) -rd def_file=$(TOP_FINAL).def \
+	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  -rd cells="$(CELL_GDS)" -rd tile=$(TILE_MACRO) -rd tile_gds=$(TILE_GDS) \
+	  -rd empty="$(BANK_MACRO) $(STAGING_MACRO)" -rd out=$@ 2>&1 | tee $(LOGS)/handoff_gds.log
+
+$(HANDOFF).lef: $(TOP_FINAL).odb flow/top/abstract.tcl
+	mkdir -p $(dir $@)
+	STAGE_INPUT=$< ABSTRACT_LEF=$@ $(PNR_SHELL) $(LOGS)/handoff_abstract.log flow/top/abstract.tcl
+
+$(HANDOFF)_%.lib: $(TOP_FINAL).odb flow/top/views.tcl $(SDC_DIR)/func.sdc $(TILE_TYPICAL_LIB)
+	mkdir -p $(dir $@)
+	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_LIBRARY=$@ $(PNR_SHELL) $(LOGS)/handoff_views_$*.log flow/top/views.tcl
+
+$(HANDOFF)_%.sdc: $(SDC_DIR)/%.sdc
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# the picture of the routed top, from its DEF
+$(HANDOFF).png: $(TOP_FINAL).odb flow/top/image.tcl
+	mkdir -p $(dir $@)
+	STAGE_INPUT=$(TOP_FINAL).def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(LOGS)/handoff_picture.log flow/top/image.tcl
+
+.PHONY: handoff
+handoff: $(TOP_FINAL).odb $(HANDOFF).gds $(HANDOFF).lef $(HANDOFF)_slow.lib $(HANDOFF)_fast.lib \
+  $(HANDOFF)_typical.lib $(HANDOFF)_func.sdc $(HANDOFF)_shift.sdc $(HANDOFF).png
+
+# static drop at the estimated power, on the final database or on a stage
+# named by IR_STAGE
+IR_STAGE ?= build/top/final/$(DESIGN_NAME)
+.PHONY: ir
+ir: flow/top/ir.tcl
+	STAGE_INPUT=$(IR_STAGE).odb $(PNR_SHELL) $(LOGS)/ir.log flow/top/ir.tcl
