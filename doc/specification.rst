@@ -259,6 +259,58 @@ A register behind a clock gate that must reset has the reset in its gate
 enable. Control flops (valids, TLAST and TDEST, copy bits, credits, counters
 and state) are not gated.
 
+Floorplan
+---------
+
+The tile is sized from its scan netlist. About 3,950 um2 of cells at 58%
+gives a core of 6,808 um2, which at 2:1 with the long edge vertical is
+57.83 x 117.72 um, so the tile's die is 59.99 x 119.88 um. Its bank ports
+stand on the east long edge in lane order. Dispatch, configuration, drain
+handshake, status, clock, reset and scan stand on the south short edge, which
+faces the channel between the rows. The tile routes on M1 to M6 and offers its
+supply on M6.
+
+A slot is the tile, a 9 um channel, the copy-0 bank column, a second 9 um
+channel and the copy-1 column, with every bank's pins on its west edge. A
+column of four ``fakeregfile_64x64`` is 112.24 um tall and fits beside the
+tile. Wires to the second column cross the first on M5 and M6, which the
+banks leave free. The slot is 59.99 + 2 x (9.0 + 8.36) = 94.71 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Derivation
+     - Value
+   * - North row
+     - west block 44.96 + 5 slots + 4 channels of 9.0 + edge margins
+     - 556.58 um (the die width)
+   * - Die height
+     - 2 tiles of 119.88 + 10.88 between the rows + edge margins
+     - 258.66 um
+   * - Notch
+     - 40% x 45% of the die, on the site and row grid
+     - 222.64 x 116.37 um
+   * - South row
+     - 3 slots + 2 channels, from the west edge
+     - ends 30 um short of the notch
+   * - Drain strip
+     - north row's lower edge less the notch's top
+     - 17.55 um
+
+Five slots stand in the north row and three in the south row. The south row
+uses the tile mirrored about x, so that its short pin edge also faces the
+channel between the rows, while its banks stay upright. The west block holds
+the two staging SRAMs, the dispatcher and the register logic beside the
+visibility and register pins. The drain unit and the output FIFO sit in the
+strip over the notch, beside the drain pins. The channel between the rows
+carries the dispatch bus, the credits, the configuration bus and the one
+drain bus. Every channel is at most 12 um wide.
+
+The top routes signals on M1 to M7, over the tiles on M7 only, and puts its
+grid on M8 and M9, with M5 straps across the banks' M4 supply pins and M7
+vias down to the tiles' M6 supply.
+
 Clock, power and test
 ---------------------
 
