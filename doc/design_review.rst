@@ -68,13 +68,15 @@ that covers it. Bench runs are named by their plusargs (:doc:`verification`).
      - Ungated SRAM clocks draw about 245 mW
      - serious
      - Each SRAM clock pin has its own gate on its enable
-     - sign-off power and drop on the routed top (not yet run)
+     - sign-off power and drop on the routed top, which stop on the locked
+       macro entry (``signoff/pending``); the gates are in the RTL
    * - DR-9
      - Hold at every SRAM input at FF, about -9 ps
      - serious
      - SRAM clock pins scheduled about 50 ps before the tile port flops, off
        the register tree
-     - flat timing and sign-off hold at FF (not yet run)
+     - sign-off hold at FF on the routed top (+8.9 ps on the tile's
+       views); flat timing across both levels
    * - DR-10
      - Channel and row arithmetic over the 12 um limit, and one drain bus per
        slot needing 640 wires
@@ -106,7 +108,8 @@ that covers it. Bench runs are named by their plusargs (:doc:`verification`).
      - serious
      - The idle close applies only when the dispatcher has no closed buffer
        left
-     - ``test=gaps``
+     - ``test=gaps``. A related fault, an idle count that runs while the
+       writer stalls the input, is open in ``signoff/pending``
    * - R-4
      - A core reset withdraws an acknowledge already given, and the access is
        repeated
