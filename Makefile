@@ -24,3 +24,12 @@ ci-layout:
 # the bank protocol models, outside CI
 model:
 	model/murphi/run.sh
+
+# own checks that sign-off does not make: a shift through every scan chain of
+# the routed tile and top, and every control output known after reset
+.PHONY: scan-test reset-test
+scan-test:
+	SIMULATE="$(SIMULATE)" tests/scan/run.sh tile
+	SIMULATE="$(SIMULATE)" tests/scan/run.sh top
+reset-test:
+	SIMULATE="$(SIMULATE)" tests/reset/run.sh

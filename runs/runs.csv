@@ -21,3 +21,5 @@ top-7-congestion,top,a335666-dirty,9_groute,0.0,0.0,10.6,96,,5940.9,39733,"route
 top-8-clock-tree,top,a335666-dirty,8_cts,0.0,0.0,10.1,,,5808.7,38443,"SRAM gates ICGx4, a branch per bank column: SRAM clocks -12..+14 ps of the 50 ps lead; latency 204.5-428.5 ps SS routed; clock pin slew 72 ps"
 top-9-route,top,a335666-dirty,11_finish,0.0,0.0,8.2,96,0,5940.9,39733,"drain pins off the notch obstruction: 268 -> 0 violations; port buffers; setup +87.3 ps SS, hold +27.5 SS +8.2 FF (flow); fill, GDS with tile merged, abstract with notch"
 tile-11,tile,4cfb86b-dirty,10_finish,0.0,0.0,13.1,0,0,4260.6,27863,"whole sign-off: SIGNOFF PASS with --record (first run FAIL on record alone); setup +30.2 ps SS, hold +13.1 ps FF, drop 0.322%, 9.91 mW"
+tile-12-scan-shift,tile,dcfd3a8-dirty,10_finish,,,,,,,,"scan shift in simulation: 4 chains of 1026 flops, even parity, PASS; off-by-one length FAIL as expected"
+tile-12-scan-shift,top,dcfd3a8-dirty,11_finish,,,,,,,,"scan shift in simulation through the tiles: 9 chains, 64 to 4990 flops, PASS; RTL reset from X: control outputs known from 30 ns for 400 clk_reg cycles, PASS; check from 5 ns FAIL as expected"
