@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
-# Four-state reset test of the top RTL from an all-unknown start. The simulator command
-# comes from SIMULATE (the tools layer's $(SIMULATE)), which takes -f FILES --top TB.
-#   tests/reset/run.sh                    check from the end of the reset
-#   tests/reset/run.sh +check_from_ns=N   check from another time
+# four-state run of the top RTL from an all-unknown start; SIMULATE gives the simulator command
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
