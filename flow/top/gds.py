@@ -59,6 +59,24 @@ for index, base in copies.items():
     layout.delete_cell(index)
 if layout.cell(tile).is_empty():
     sys.exit(f"gds: {tile_gds} gave the cell {tile} no layout")
+
+# The DEF reader places the tile, whose cell it reads empty, at the DEF's
+# point whatever its orientation, so a tile mirrored about x would stand
+# below its place. Each instance is moved so that its outline starts at that
+# point, as the DEF means.
+tile_box = layout.cell(tile).bbox()
+moved = 0
+for instance in top.each_inst():
+    if instance.cell_index != layout.cell(tile).cell_index():
+        continue
+    point = instance.trans.disp
+    turned = pya.Trans(instance.trans.rot, instance.trans.is_mirror(), 0, 0)
+    corner = turned * tile_box
+    fixed = pya.Trans(instance.trans.rot, instance.trans.is_mirror(), point.x - corner.left, point.y - corner.bottom)
+    if fixed != instance.trans:
+        instance.trans = fixed
+        moved += 1
+print(f"gds: {moved} mirrored instances of {tile} set on their outline")
 print(f"gds: {tile} taken from {tile_gds}, {len(copies)} copies of the kit's cells replaced")
 
 black_boxes = [pattern for pattern in empty.split()]
