@@ -64,3 +64,19 @@ IR_STAGE ?= build/top/final/$(DESIGN_NAME)
 .PHONY: ir
 ir: flow/top/ir.tcl
 	STAGE_INPUT=$(IR_STAGE).odb $(PNR_SHELL) $(LOGS)/ir.log flow/top/ir.tcl
+
+# flat timing of the routed top with the routed tile in its eight instances,
+# one corner a session; FLAT_EXTRA_UNCERTAINTY adds setup margin in ps
+FLAT_BUILD = build/flat
+FLAT_TILE  = build/tile/final/$(TILE_MACRO)
+FLAT_CORNERS = slow fast
+export SRAM_LIBS FLAT_EXTRA_UNCERTAINTY
+.PHONY: flat-timing
+flat-timing: flow/top/flat_timing.tcl $(TOP_FINAL).v $(TOP_FINAL).spef $(FLAT_TILE).v $(FLAT_TILE).spef
+	mkdir -p $(FLAT_BUILD)
+	status=0; for corner in $(FLAT_CORNERS); do \
+	  FLAT_CORNER=$$corner FLAT_OUTPUT=$(FLAT_BUILD)/$$corner \
+	  FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_TOP_SPEF=$(TOP_FINAL).spef \
+	  FLAT_TILE_NETLIST=$(FLAT_TILE).v FLAT_TILE_SPEF=$(FLAT_TILE).spef \
+	  $(PNR_SHELL) $(FLAT_BUILD)/$$corner.log flow/top/flat_timing.tcl || status=1; \
+	done; exit $$status
