@@ -24,3 +24,4 @@ tile-11,tile,4cfb86b-dirty,10_finish,0.0,0.0,13.1,0,0,4260.6,27863,"whole sign-o
 tile-12-scan-shift,tile,dcfd3a8-dirty,10_finish,,,,,,,,"scan shift in simulation: 4 chains of 1026 flops, even parity, PASS; off-by-one length FAIL as expected"
 tile-12-scan-shift,top,dcfd3a8-dirty,11_finish,,,,,,,,"scan shift in simulation through the tiles: 9 chains, 64 to 4990 flops, PASS; RTL reset from X: control outputs known from 30 ns for 400 clk_reg cycles, PASS; check from 5 ns FAIL as expected"
 top-10-flat-timing,top,dcfd3a8-dirty,flat,0.0,0.0,8.2,,,,,"flat timing of routed top with 8 routed tiles (one SPEF per level for both corners): setup +24.1 SS (inside tile5), +104.2 through tile pins; hold +27.5 SS +8.2 FF, +14.1 FF through tile pins, +17.6 FF at SRAM inputs; +200 ps uncertainty gave -175.9 and exit 1"
+top-11-signoff,top,c04cefa-dirty,11_finish,0.0,0.0,3.4,2,0,5757.1,38997,"sign-off on the final layout: setup +103.1 ps, hold +3.4 ps; drc and lvs pass (stale pending rows); power and ir stop on the locked macro_mw; drop 1.51%/1.35% estimated; whole run on the layout before: 25 passed"

@@ -78,11 +78,13 @@ leaf that reached round tile 0 for a gate in the west block left 104 ps.
 Each column has its own branch now, and the tree builder's clusters are
 bounded to 40 um (``CTS_CLUSTER_DIAMETER``).
 
-At the routed database the tile pins arrive from 204.5 ps and the latest
-register at 428.5 ps at the slow corner (135.5 and 279.9 ps at the fast),
-so most of that spread is the tile pins' planned lead. The tree builder
-made 321 buffers and reports 221.3 to 400.1 ps over its sinks before the
-SRAM branches. ``clk_reg`` has 13 buffers, 180.8 to 183.0 ps.
+At the final routed database the tile pins arrive from 224.6 ps and the
+latest register at 464.0 ps at the slow corner (133.9 and 282.5 ps at the
+fast), so most of that spread is the tile pins' planned lead. The tree
+builder made 384 buffers and reports 267.4 to 456.1 ps over its sinks
+before the SRAM branches, and the SRAM pins stand -10.3 to +14.4 ps from
+their targets after repair, with 467 hold buffers behind the tree.
+``clk_reg`` has 18 buffers, 211.0 to 212.4 ps.
 
 Not checked
 -----------

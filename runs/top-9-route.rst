@@ -24,7 +24,10 @@ Sign-off's electrical check then found 27 ports that met logic with no
 buffer between (``drain_tready``, ``reg_ack``, ``reg_rdata``), so the detail
 stage puts a ``BUFx2`` on every port first; the figures below are of that
 layout. A net name that repeated its tie cell's name also stopped sign-off's
-own netlist reader, and each bank's tie net is now ``*_mask_high``.
+own netlist reader, and each bank's tie net is now ``*_mask_high``. The
+grid's via stacks were capped at seven rows of cuts at a 0.09 um pitch
+after sign-off's DRC (run 11); the figures below are of that last layout,
+whose global route happened to leave only 2 tracks over.
 
 .. list-table::
    :header-rows: 1
@@ -38,51 +41,54 @@ own netlist reader, and each bank's tie net is now ``*_mask_high``.
      - Cell area
      - Overflow or violations
    * - 7_detail
-     - +88.5 ps
+     - +80.2 ps
      - (ideal clocks)
      -
-     - +404.6 ps
-     - 37,352
-     - 5,447 um2
+     - +421.8 ps
+     - 36,854
+     - 5,430 um2
      -
    * - 8_cts
-     - +33.6 ps
-     - +27.2 ps
-     - +10.1 ps
-     - +411.9 ps
-     - 38,443
-     - 5,809 um2
+     - +37.2 ps
+     - +24.2 ps
+     - +10.0 ps
+     - +425.3 ps
+     - 37,912
+     - 5,636 um2
      -
    * - 9_groute
-     - +81.4 ps
-     - +27.2 ps
-     - +10.6 ps
-     - +412.5 ps
-     - 39,733
-     - 5,941 um2
-     - 96 tracks on 63 edges
+     - +86.2 ps
+     - +16.1 ps
+     - +10.2 ps
+     - +399.8 ps
+     - 38,997
+     - 5,757 um2
+     - 2 tracks on 7 edges
    * - 10_route
-     - +87.3 ps
-     - +27.5 ps
-     - +8.2 ps
-     - +427.2 ps
-     - 39,733
-     - 5,941 um2
+     - +91.1 ps
+     - +7.8 ps
+     - +3.7 ps
+     - +390.5 ps
+     - 38,997
+     - 5,757 um2
      - 0 violations
    * - 11_finish
-     - +87.3 ps
-     - +27.5 ps
-     - +8.2 ps
-     - +427.2 ps
-     - 39,733
-     - 5,941 um2
+     - +91.1 ps
+     - +7.8 ps
+     - +3.7 ps
+     - +390.5 ps
+     - 38,997
+     - 5,757 um2
      - 0 violations
 
 The figures are the flow's own, on extracted parasitics from the routed
 stage on, with both modes at both corners in one session. Utilization is
 56.4% of the core with macros and taps. The threshold mix of the top's
-cells is 90.1% RVT, 5.4% LVT and 4.5% SLVT. The fill took 1,092,910 cells.
-Clock pins see at most 72.0 ps of slew at the slow corner.
+cells is 88.8% RVT, 6.0% LVT and 5.2% SLVT. The fill took 1,099,178 cells.
+Clock pins see at most 66.3 ps of slew at the slow corner, and the SRAM
+clock pins stand -10.3 to +14.4 ps from their targets. The tightest hold
+path, 7.8 ps at SS and 3.7 ps at FF, runs between two registers of
+``u_reg_core``.
 
 Hand-off
 --------
@@ -105,7 +111,8 @@ session, from the functional constraints without their driving cells.
 Not checked
 -----------
 
-Equivalence of the final netlist with the RTL and a shift simulation of
-the chains were not run. The top's static drop was estimated by the flow
-at 1.37% on VDD and 1.23% on VSS (placed design, estimated power); sign-off's
-own figure is in run 10.
+A shift simulation of the chains was not run; sign-off's equivalence
+checks stand in for the netlist (run 11). The flow's estimate of the static
+drop on the final database is 1.51% on VDD and 1.35% on VSS at the
+estimated power, VDD 0.01 points over the top's 1.5% share; sign-off's own
+figure is not measured (run 11).

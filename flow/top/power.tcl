@@ -19,8 +19,13 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.24 -pitch 6.48 -offset
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.24 -pitch 6.48 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# the tool's own via arrays break the deck's V6 and V8 spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08
+# The tool's own via arrays break the deck's V6 and V8 spacing. Seven rows
+# of cuts at most keep the via stack's M6 and M7 metal under the deck's
+# largest vertical width on M6 (0.64 um), where the full 2 um of an M8
+# strap would not. Metal that short must not be an even multiple of the
+# minimum width across, which cuts at 0.08 um give on M7 (0.192 um) and
+# cuts at 0.09 um do not.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.09 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # tiles
@@ -28,7 +33,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # straps of the mesh.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master -halo 0.5
 add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
-add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.09
 add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.08
 
 # srams
@@ -41,7 +46,7 @@ add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.08
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells [list $bank_master $staging_master] -halo 0.5
 add_pdn_stripe -grid srams -layer M5 -width 0.504 -spacing 1.176 -pitch 3.36 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.09 -max_rows 7
 
 pdngen -failed_via_report [setting REPORTS_DIR]/[file tail [setting STAGE_OUTPUT]].failed_vias.rpt
 
