@@ -21,9 +21,10 @@ that covers it. Bench runs are named by their plusargs (:doc:`verification`).
        a time, about 40 M visibilities/s
      - serious
      - Round-robin over runs whose tile has a credit. Full rate needs runs of
-       at most 32 beats in rotation, stated as the host's condition
+       at most 16 beats, or of exactly 32, in rotation, stated as the host's
+       condition (at 17 to 31 a buffer holds no whole rotation)
      - ``test=workload`` (measured rate), ``test=long_runs`` (rate against
-       the formula)
+       the formula at runs of 2, 4, 8, 16 and 64)
    * - DR-2
      - A recurrence at distance 2 or 3 reads stale or undefined bank data and
        loses an update

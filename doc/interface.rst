@@ -190,9 +190,10 @@ different tiles may interleave freely on the stream.
 
 ``vis_tready`` is low while the core is in reset, until the bank clear after
 each core reset has finished, while ``CONTROL.ENABLE`` is 0, and while both
-staging buffers are occupied. Because the ready path is registered, it also
-falls up to three beats before the filling buffer would close while the other
-buffer is still being dispatched.
+staging buffers are occupied. While the other buffer is still being
+dispatched, it also falls up to three beats before the filling buffer is full,
+because the ready path is registered, and once the buffer's sixteenth run has
+started.
 
 Drain stream
 ------------
@@ -227,10 +228,14 @@ second applies when runs are longer than 32 beats, since a 256-beat staging
 buffer then holds fewer than eight runs. The third is the drain's, one
 subgrid of 128 beats at a time.
 
-Full rate therefore needs runs of at most 32 beats in rotation over the eight
-w-planes, and subgrids of at least 72 visibilities. The source must then
-offer one beat every two cycles. Longer runs and smaller
-subgrids are accepted at the lower rate that the formula gives.
+Full rate therefore needs runs of at most 16 beats, or of exactly 32, in
+rotation over the eight w-planes, and subgrids of at least 72 visibilities.
+The source must then offer one beat every two cycles. Longer runs and smaller
+subgrids are accepted at the lower rate that the formula gives. Runs of 17 to
+31 beats are accepted too, but a buffer then holds no whole number of
+rotations, so some tiles get one run of a buffer where others get two, and
+wait for the next buffer. Their rate is below the formula's (472.73 M
+visibilities/s at 20 beats and 382.42 at 28, runs/top-rate-short-runs.rst).
 
 Register port
 -------------

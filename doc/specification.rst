@@ -80,7 +80,9 @@ when ``vis_tdest`` changes or after a beat with ``vis_tlast``.
 
 A filling buffer closes when it is full, when a seventeenth run would start,
 or when the input has been idle for 16 cycles while the buffer holds data and
-the dispatcher has no closed buffer left to empty. The last condition keeps a
+the dispatcher has no closed buffer left to empty. A cycle in which a beat is
+offered while the other buffer is closed is not idle, since the writer itself
+refuses that beat. The last condition keeps a
 partial buffer from being held back without stealing the other buffer's turn
 while it is still being dispatched. The dispatcher empties one closed buffer
 at a time, in the order in which they closed. ``vis_tready`` is low while

@@ -208,7 +208,8 @@ and its TLAST.
        written as beat 0 of the other one.
    * - Idle
      - 16 cycles without a beat, with data in the filling buffer and the other
-       buffer not closed.
+       buffer not closed. A beat offered while the other buffer is closed
+       starts the count again.
 
 After a close the writer fills the other buffer once the dispatcher has
 released it. ``vis_tready`` is registered, so it is computed from the state
@@ -216,7 +217,11 @@ before the beat in the input register is written, and it must leave room for
 three beats (that one, the one taken in the current cycle and the one taken
 in the next). It is high when ``ENABLE`` and ``CLEAR_DONE`` are set and a
 buffer is filling, and either the other buffer is free or the filling buffer
-holds at most 253 beats and 13 runs.
+holds at most 253 beats and at most 15 runs once the first two of those beats
+are counted. Whether they open a run is known in the current cycle, from the
+input register and the port, so only the third is taken as a possible new
+run. The writer then stops one run before a close, and the tiles' shares of a
+buffer stay equal for runs of up to 16 beats.
 
 Dispatch
 --------

@@ -161,8 +161,10 @@ Runs
      - Three subgrids of 128 per tile in runs of 64. Rate against the
        formula, data, no subgrid lost. Then three more in runs of 2, so
        that each staging buffer in turn closes when a seventeenth run would
-       start. Rate and data
-     - ``long_runs_mvis_per_s``, ``cycles``, ``short_runs_mvis_per_s``
+       start, and three more each in runs of 4, 8 and 16. Rate and data
+     - ``long_runs_mvis_per_s``, ``cycles``, ``short_runs_mvis_per_s``,
+       ``runs_4_mvis_per_s``, ``runs_8_mvis_per_s``,
+       ``runs_16_mvis_per_s``
    * - ``test=small_subgrids``
      - Six subgrids of 16 per tile, drain always ready, so the drain sets the
        rate and each tile finishes its second copy while the first is still
@@ -278,6 +280,24 @@ formula spans ``T`` from 0 to 16.
      - 562.43
      - 556.81 to 563.00
      - 562.43
+   * - ``long_runs``, runs of 4
+     - 128
+     - 4
+     - 562.43
+     - 556.81 to 563.00
+     - 562.43
+   * - ``long_runs``, runs of 8
+     - 128
+     - 8
+     - 562.43
+     - 556.81 to 563.00
+     - 562.43
+   * - ``long_runs``, runs of 16
+     - 128
+     - 16
+     - 562.43
+     - 556.81 to 563.00
+     - 562.43
    * - ``small_subgrids``
      - 16
      - 16
@@ -295,10 +315,11 @@ The measured small-subgrid rate corresponds to a turnaround of about 10
 cycles. The workload reaches 562.43 M visibilities/s, the tiles' full rate,
 against the goal of 281.
 
-Runs of 4, 8 and 16 beats with ``N = 128`` were also measured, outside the
-bench's runs, over six rounds. They gave 555.38, 502.34 and 479.86 M/s, below
-the 562.43 that the formula gives for every ``R`` up to 32. The bench checks the rate only at ``R`` of 2, 32 and 64, and
-this difference between the RTL and :doc:`interface` is open.
+The phases at 4, 8 and 16 beats were added when the staging writer was
+found to close buffers early at those lengths (runs/top-rate-short-runs.rst).
+The RTL before that correction fails all three, at 555.65, 501.68 and 489.73
+M/s. Runs of 17 to 31 beats are not checked against the formula, which does
+not hold there (see :doc:`interface`).
 
 Resets
 ------

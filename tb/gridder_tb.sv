@@ -725,6 +725,7 @@ module gridder_tb;
 
   task automatic test_long_runs();
     real rate;
+    int mid_runs [3] = '{4, 8, 16};
     load_kernel_broadcast();
     set_enable(1'b1);
     clear_drain_record();
@@ -747,6 +748,21 @@ module gridder_tb;
     check_rate("short_runs_mvis_per_s", rate, 0.99 * formula_rate(128, 2, 16), 1.001 * formula_rate(128, 2, 0));
     wait_quiet();
     check_counters();
+
+    // runs of 4, 8 and 16: full rate needs the writer to stop at most one run
+    // before a close, and the idle timer to stand still while the writer
+    // itself refuses beats
+    foreach (mid_runs[k]) begin
+      clear_drain_record();
+      stim.add_workload(3, 128, 16384);
+      stim.schedule(mid_runs[k], 0);
+      wait_drained(60000);
+      rate = measured_rate(0, 2, 128);
+      check_rate($sformatf("runs_%0d_mvis_per_s", mid_runs[k]), rate, 0.99 * formula_rate(128, mid_runs[k], 16),
+                 1.001 * formula_rate(128, mid_runs[k], 0));
+      wait_quiet();
+      check_counters();
+    end
   endtask
 
   task automatic test_small_subgrids();

@@ -163,7 +163,9 @@ module gridder_staging_writer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_count <= '0;
-    end else if (in_valid) begin
+    end else if (in_valid || (vis_tvalid && !other_free)) begin
+      // a beat offered while the other buffer is closed is no idle cycle:
+      // the writer itself refuses it
       idle_count <= '0;
     end else if (idle_count != 5'd16) begin
       idle_count <= idle_count + 5'd1;
@@ -172,8 +174,16 @@ module gridder_staging_writer (
 
   // ready leaves room for the beat in the input register, the beat that
   // may be taken in this cycle and the one taken in the next, since it is
-  // computed from the state before the first of them is written
-  assign room = (beat_count[fill_buffer] <= 9'd253) && (runs[fill_buffer] <= 5'd13);
+  // computed from the state before the first of them is written. The runs
+  // that the first two open are known in this cycle, so only the third is
+  // counted as a possible new run: at most 15 known runs leave room for it.
+  logic [4:0] runs_known;
+  logic       port_new_run;
+  assign port_new_run = vis_tvalid && vis_tready
+                     && (in_valid ? (in_last || (vis_tdest != in_dest))
+                                  : !(open_valid && (open_tile == vis_tdest)));
+  assign runs_known = runs[fill_buffer] + 5'(in_valid && !extend) + 5'(port_new_run);
+  assign room = (beat_count[fill_buffer] <= 9'd253) && (runs_known <= 5'd15);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
