@@ -25,3 +25,6 @@ tile-12-scan-shift,tile,dcfd3a8-dirty,10_finish,,,,,,,,"scan shift in simulation
 tile-12-scan-shift,top,dcfd3a8-dirty,11_finish,,,,,,,,"scan shift in simulation through the tiles: 9 chains, 64 to 4990 flops, PASS; RTL reset from X: control outputs known from 30 ns for 400 clk_reg cycles, PASS; check from 5 ns FAIL as expected"
 top-10-flat-timing,top,dcfd3a8-dirty,flat,0.0,0.0,8.2,,,,,"flat timing of routed top with 8 routed tiles (one SPEF per level for both corners): setup +24.1 SS (inside tile5), +104.2 through tile pins; hold +27.5 SS +8.2 FF, +14.1 FF through tile pins, +17.6 FF at SRAM inputs; +200 ps uncertainty gave -175.9 and exit 1"
 top-11-signoff,top,c04cefa-dirty,11_finish,0.0,0.0,3.4,2,0,5757.1,38997,"sign-off on the final layout: setup +103.1 ps, hold +3.4 ps; drc and lvs pass (stale pending rows); power and ir stop on the locked macro_mw; drop 1.51%/1.35% estimated; whole run on the layout before: 25 passed"
+top-12-rtl,top,3c128f7,11_finish,0.0,0.0,5.3,3,0,5941.2,40247,"staging writer correction, grid of run 11: setup +34.0 ps SS (status counters), vis_tvalid to ready_q +45.7 ps, hold +5.3 ps FF; own drop analysis of run 11's database 1.51% VDD, FAIL over 1.5%"
+top-12,top,3c128f7-dirty,11_finish,0.0,0.0,4.9,4,0,5930.6,40191,"SRAM straps on M5 at 1.68 um: own drop 1.12% VDD, 0.99% VSS at 357 mW; setup +13.7 ps SS (drain_tready to u_output_fifo.array_count), hold +22.9 SS, +4.9 FF; 90.4% RVT 3.1% SLVT"
+top-12-flat-timing,top,3c128f7-dirty,flat,0.0,0.0,4.4,,,,,"flat timing of run 12 with the routed tile: setup +14.9 SS, +121.0 through tile pins; hold +22.9 SS, +4.4 FF (u_tile3 to a bank of slot 3)"

@@ -10,12 +10,13 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # macro power
 # Each SRAM counts the specification's figure on top of its clock pins,
-# taken as clocked every other cycle on both pins (1.345 pJ an edge). The
-# tile's figure is an estimate until its own run gives one.
+# taken as clocked every other cycle on both pins (1.345 pJ an edge). Each
+# tile counts the power that sign-off measured on the routed tile (9.91 mW,
+# runs/tile-11-signoff.rst), rounded up.
 set frequency 1.125e9
 set edge_energy 1.345e-12
 set clock_power [expr {2 * $edge_energy * $frequency}]
-set tile_power 15e-3
+set tile_power 10e-3
 foreach bank [instances_of $bank_master] {
   set_pdnsim_inst_power -inst [$bank getName] -power [expr {1.2e-3 + 2 * 0.5 * $clock_power}]
 }
@@ -92,4 +93,31 @@ close $stream
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -vsrc [dict get $files $net] \
     -voltage_file $reports/$name.[string tolower $net].voltage.csv
+}
+
+# worst drop of each rail against the top's share
+set limit [setting IR_LIMIT_PCT]
+set failed 0
+foreach net {VDD VSS} volts [list $supply 0.0] {
+  set worst 0.0
+  set stream [open $reports/$name.[string tolower $net].voltage.csv]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    set voltage [lindex [split $line ,] end]
+    if {![string is double -strict $voltage]} {
+      error "ir: unreadable line in the $net voltages: $line"
+    }
+    set worst [expr {max($worst, abs($voltage - $volts))}]
+  }
+  close $stream
+  set percent [expr {100.0 * $worst / $supply}]
+  if {$percent > $limit} {
+    puts [format "ir: FAIL %s worst drop %.2f%% over %.2f%%" $net $percent $limit]
+    set failed 1
+  } else {
+    puts [format "ir: pass %s worst drop %.2f%% within %.2f%%" $net $percent $limit]
+  }
+}
+if {$failed} {
+  exit 1
 }

@@ -38,13 +38,14 @@ add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.08
 
 # srams
 # Their supply pins run across them on M4. M5 straps cross the pins and
-# rise to the M8 straps. Each strap's via stacks up to M8 close the M6
-# tracks under the M8 straps, and M6 is the only layer on which the wires
-# of the second bank column cross the first. At 3.36 um apart the straps
-# leave M6 room for those wires and keep the static drop inside the top's
-# share.
+# rise to the M8 straps. The via stacks up to M8 close the M6 tracks under
+# the M8 straps whatever the straps' pitch, and M6 is the only layer on
+# which the wires of the second bank column cross the first. The stacks are
+# capped at seven rows of cuts, so the drop is set by their number: at
+# 1.68 um the SRAMs at the die's east edge, farthest from a VDD bump, drop
+# 1.12% where 3.36 um gave 1.51%.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells [list $bank_master $staging_master] -halo 0.5
-add_pdn_stripe -grid srams -layer M5 -width 0.504 -spacing 1.176 -pitch 3.36 -offset 0.3
+add_pdn_stripe -grid srams -layer M5 -width 0.504 -spacing 0.336 -pitch 1.68 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.09 -max_rows 7
 

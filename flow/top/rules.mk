@@ -59,8 +59,10 @@ handoff: $(TOP_FINAL).odb $(HANDOFF).gds $(HANDOFF).lef $(HANDOFF)_slow.lib $(HA
   $(HANDOFF)_typical.lib $(HANDOFF)_func.sdc $(HANDOFF)_shift.sdc $(HANDOFF).png
 
 # static drop at the estimated power, on the final database or on a stage
-# named by IR_STAGE
+# named by IR_STAGE, against the top's 1.5% share of the 2% limit
 IR_STAGE ?= build/top/final/$(DESIGN_NAME)
+IR_LIMIT_PCT ?= 1.5
+export IR_LIMIT_PCT
 .PHONY: ir
 ir: flow/top/ir.tcl
 	STAGE_INPUT=$(IR_STAGE).odb $(PNR_SHELL) $(LOGS)/ir.log flow/top/ir.tcl
