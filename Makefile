@@ -10,7 +10,15 @@ include flow/common/platform.mk
 include flow/$(LEVEL)/config.mk
 include flow/common/level.mk
 
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := all
+
+# every result from the committed files: both levels to GDS with the tile's
+# views and the top's hand-off, then the own checks of the routed layout
+.PHONY: all
+all:
+	$(MAKE) LEVEL=tile final final-views
+	$(MAKE) LEVEL=top handoff ir flat-timing
+	$(MAKE) scan-test reset-test
 
 # continuous integration: the function checks of the top, the tile through
 # global placement with its netlist proved and held to the floorplan targets,

@@ -75,11 +75,16 @@ Power
 VDD and VSS are fed on M9. The static drop limit of 2% per rail is shared
 as 1.5% for the top and 0.5% for each tile, since the drops add. The top's
 analysis counts 1.2 mW for each grid SRAM and 0.9 mW for each staging SRAM
-on top of the SRAM views' own power. The drop figures so far come from the
-project's own static analysis, which feeds each rail through 16 um pads on
-the M9 straps, one pad a rail in about every 40 um square
-(``runs/top-3-power-grid.rst``). A chip whose bumps lie further apart must
-recompute the top's share.
+on top of the SRAM views' own power. The drop figures come from the
+project's own static analysis (``make LEVEL=top ir``), which feeds each rail
+through 16 um pads on the M9 straps, one pad a rail in about every 40 um
+square, none over the notch, with the VDD pads a quarter and the VSS pads
+three quarters of a step from the die's west and south edges. On the routed
+top at an estimated 357 mW it gives 1.12% on VDD and 0.99% on VSS, worst at
+the banks by the east edge (``runs/top-12-rate-and-grid.rst``). The same
+points are the sign-off configuration's ``[power] sources``. A chip whose
+bumps lie further apart, or further from the east edge, must recompute the
+top's share.
 
 Scan
 ----
@@ -94,9 +99,12 @@ Both clocks are 10 ns in shift.
 Hand-off views
 --------------
 
-``make LEVEL=top final`` and ``make LEVEL=tile final`` build the layout, and
-the views are written beside it under ``build/``. None of them is
-committed.
+``make LEVEL=tile final final-views`` builds the tile's layout and views,
+and ``make LEVEL=top handoff`` the top's, under ``build/top/handoff/``: the
+GDS with the tile's layout in its eight instances, the abstract with the
+notch, Liberty for each corner, the constraints of both modes, and beside
+them in ``build/top/final/`` the database, DEF, netlist and parasitics.
+None of them is committed.
 
 .. list-table::
    :header-rows: 1
