@@ -116,6 +116,11 @@ ROUTE_OVERFLOW_LIMIT      = 128
 route_SETTINGS = $(cts_SETTINGS) DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_SECONDS ROUTE_OVERFLOW_LIMIT RCX_RULES
 route_SCRIPTS  = $(top_SCRIPTS)
 
+# hold repair on the routed, extracted database
+ROUTED_HOLD_MARGIN = 10
+hold_SETTINGS = $(route_SETTINGS) ROUTED_HOLD_MARGIN
+hold_SCRIPTS  = $(top_SCRIPTS)
+
 # fill and the final database
 finish_SETTINGS = $(top_SETTINGS) FILL_CELLS RCX_RULES
 finish_SCRIPTS  = $(top_SCRIPTS)
@@ -128,7 +133,7 @@ EQUIV_CLOCKS       = clk_core clk_reg
 EQUIV_CONSTANTS    = scan_en=0
 EQUIV_REMOVE_PORTS = scan_out
 
-STAGES = floorplan pins power scan global detail cts groute route finish
+STAGES = floorplan pins power scan global detail cts groute route hold finish
 
 # the tile's views, the hand-off and the static drop
 include flow/top/rules.mk
