@@ -80,11 +80,11 @@ when ``vis_tdest`` changes or after a beat with ``vis_tlast``.
 
 A filling buffer closes when it is full, when a seventeenth run would start,
 or when the input has been idle for 16 cycles while the buffer holds data and
-the dispatcher has no closed buffer left to empty. A cycle in which a beat is
-offered while the other buffer is closed is not idle, since the writer itself
-refuses that beat. The last condition keeps a
+the dispatcher has no closed buffer left to empty. The last condition keeps a
 partial buffer from being held back without stealing the other buffer's turn
-while it is still being dispatched. The dispatcher empties one closed buffer
+while it is still being dispatched. A cycle in which a beat is offered while
+the other buffer is closed is not idle, since the writer itself refuses that
+beat. The dispatcher empties one closed buffer
 at a time, in the order in which they closed. ``vis_tready`` is low while
 both buffers are closed.
 
@@ -313,6 +313,16 @@ The top routes signals on M1 to M7, over the tiles on M7 only, and puts its
 grid on M8 and M9, with M5 straps across the banks' M4 supply pins and M7
 vias down to the tiles' M6 supply.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from commit ``3c128f7``, and with it both outlines. The
+tile's die is 59.994 x 119.88 um, with a core of 57.834 x 117.72 um that its
+cells fill to 58.1% at the floorplan. The top's die is 556.58 x 258.66 um, the
+notch 222.64 x 116.37 um at the southeast corner, so the L covers
+118,056 um2. Later changes to the RTL need a reason from a report, a review
+or a failing test, and are recorded in ``runs/``.
+
 Clock, power and test
 ---------------------
 
@@ -324,6 +334,9 @@ view, so that the tile's port flops line up with the top's flops. The SRAM
 clock pins are hung on the register tree after it is built, about 50 ps ahead
 of the tile port flops, because the typical-only SRAM view asks 50 ps of hold
 at every corner and the paths into and out of the banks have setup to spare.
+Hold is repaired once more on the routed top, to 10 ps at both corners,
+because sign-off reads hold into the banks about 7 ps worse than the flow's
+own timing (``runs/top-13-hold-repair.rst``).
 
 Every clock gate is the wrapper ``gridder_clock_gate`` around an ASAP7 ICG
 cell, with its test enable on ``scan_en``. Synthesis infers further gates on

@@ -28,3 +28,7 @@ top-11-signoff,top,c04cefa-dirty,11_finish,0.0,0.0,3.4,2,0,5757.1,38997,"sign-of
 top-12-rtl,top,3c128f7,11_finish,0.0,0.0,5.3,3,0,5941.2,40247,"staging writer correction, grid of run 11: setup +34.0 ps SS (status counters), vis_tvalid to ready_q +45.7 ps, hold +5.3 ps FF; own drop analysis of run 11's database 1.51% VDD, FAIL over 1.5%"
 top-12,top,3c128f7-dirty,11_finish,0.0,0.0,4.9,4,0,5930.6,40191,"SRAM straps on M5 at 1.68 um: own drop 1.12% VDD, 0.99% VSS at 357 mW; setup +13.7 ps SS (drain_tready to u_output_fifo.array_count), hold +22.9 SS, +4.9 FF; 90.4% RVT 3.1% SLVT"
 top-12-flat-timing,top,3c128f7-dirty,flat,0.0,0.0,4.4,,,,,"flat timing of run 12 with the routed tile: setup +14.9 SS, +121.0 through tile pins; hold +22.9 SS, +4.4 FF (u_tile3 to a bank of slot 3)"
+top-13-signoff,top,06346d2,11_finish,0.0,0.0,-1.9,4,0,5930.6,40191,"whole sign-off of run 12: FAIL slack (hold FF -1.9 ps, u_tile3 to a bank of slot 3; setup +11.4 ps), levels (tile run older than the staging writer); drc pass on the 1.68 um SRAM straps; power and ir stop on the locked macro_mw"
+top-13,top,34bf630,12_finish,0.0,0.0,12.5,4,0,6083.4,42220,"hold stage on the routed top to 10 ps: 2,029 buffers, 3,782 nets rerouted, 0 router violations; sign-off setup +15.1 ps, hold +7.2 ps; 90.8% RVT 3.0% SLVT; own drop 1.12%/0.99%; flat setup +15.7 SS, hold +12.2 FF; scan shift and reset checks pass"
+tile-13-signoff,tile,34bf630,10_finish,0.0,0.0,13.1,,0,4260.6,27863,"whole sign-off again, the staging writer having changed in the top bench that tests the tile: SIGNOFF PASS, 26 checks, figures of run 11"
+top-13-whole,top,34bf630,12_finish,0.0,0.0,7.2,4,0,6083.4,42220,"whole sign-off of the repaired layout: 26 passed, levels failed on an older DRC-only tile run, power and ir open on the lock; --only levels passes once the tile macro names its whole run"

@@ -1,8 +1,34 @@
 name,figure,value
+gridder,bench_cycles,9588
+gridder,bench_gaps_mvis_per_s,562.29
+gridder,bench_long_runs_mvis_per_s,293.54
+gridder,bench_mvis_per_s,562.43
+gridder,bench_runs_16_mvis_per_s,562.43
+gridder,bench_runs_4_mvis_per_s,562.43
+gridder,bench_runs_8_mvis_per_s,562.43
+gridder,bench_short_runs_mvis_per_s,562.43
+gridder,bench_small_mvis_per_s,130.18
+gridder,bench_workload_end_ns,12712.7
+gridder,bench_workload_start_ns,7250.7
+gridder,cell_area_um2,6083.42
+gridder,core_area_um2,142208
+gridder,die_area_um2,143964
+gridder,excepted_endpoints,281
+gridder,exceptions,22
+gridder,hold_slack_ns,0.007186
+gridder,max_delays_ns,0.889
+gridder,period_ns,0.889
+gridder,setup_slack_ns,0.015113
+gridder,synth_cells,26235
+gridder,timed_endpoints,48677
+gridder,wire_length_um,704562
 gridder_tile,bench_cycles,9588
 gridder_tile,bench_gaps_mvis_per_s,562.29
 gridder_tile,bench_long_runs_mvis_per_s,293.54
 gridder_tile,bench_mvis_per_s,562.43
+gridder_tile,bench_runs_16_mvis_per_s,562.43
+gridder_tile,bench_runs_4_mvis_per_s,562.43
+gridder_tile,bench_runs_8_mvis_per_s,562.43
 gridder_tile,bench_short_runs_mvis_per_s,562.43
 gridder_tile,bench_small_mvis_per_s,130.18
 gridder_tile,bench_workload_end_ns,12712.7

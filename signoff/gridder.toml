@@ -22,6 +22,8 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "gridder_tile"
 lef = "build/tile/views/gridder_tile.lef"
 gds = "build/tile/final/gridder_tile.gds"
+# the tile's whole run; a partial run of the same layout would stand in otherwise
+report = "build/signoff/tile-full/report.json"
 lib = { slow = "build/tile/views/gridder_tile_slow.lib", fast = "build/tile/views/gridder_tile_fast.lib", typical = "build/tile/views/gridder_tile_typical.lib" }
 
 [[mode]]
