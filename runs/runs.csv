@@ -32,3 +32,6 @@ top-13-signoff,top,06346d2,11_finish,0.0,0.0,-1.9,4,0,5930.6,40191,"whole sign-o
 top-13,top,34bf630,12_finish,0.0,0.0,12.5,4,0,6083.4,42220,"hold stage on the routed top to 10 ps: 2,029 buffers, 3,782 nets rerouted, 0 router violations; sign-off setup +15.1 ps, hold +7.2 ps; 90.8% RVT 3.0% SLVT; own drop 1.12%/0.99%; flat setup +15.7 SS, hold +12.2 FF; scan shift and reset checks pass"
 tile-13-signoff,tile,34bf630,10_finish,0.0,0.0,13.1,,0,4260.6,27863,"whole sign-off again, the staging writer having changed in the top bench that tests the tile: SIGNOFF PASS, 26 checks, figures of run 11"
 top-13-whole,top,34bf630,12_finish,0.0,0.0,7.2,4,0,6083.4,42220,"whole sign-off of the repaired layout: 26 passed, levels failed on an older DRC-only tile run, power and ir open on the lock; --only levels passes once the tile macro names its whole run"
+top-13-final,top,756d29b,12_finish,0.0,0.0,7.2,4,0,6083.4,42220,"whole sign-off of the repaired layout with the tile macro naming its whole run: SIGNOFF OPEN, 27 passed, power and ir open on the locked macro_mw; setup +15.1 ps, hold +7.2 ps"
+tile-13-vt-recovery,tile,756d29b-dirty,eco,0.0,0.0,12.4,,0,,27863,"leakage recovery on the routed tile: RVT 48.8 to 75.7%, SLVT 15.3 to 7.5%, leakage at SS 385 to 255 uW; sign-off setup +18.7, hold +12.4; FAIL on record only (not yet recorded)"
+top-14-vt-recovery,top,756d29b-dirty,eco,0.0,0.0,13.0,,0,,42220,"leakage recovery on the routed top with the tile's ECO views: RVT 90.8 to 95.4%, SLVT 3.0 to 1.4%, cell leakage at SS 280 to 183 uW; sign-off setup +11.5, hold +13.0; flat +14.0/+12.4; FAIL on power, ir (lock), levels and record"

@@ -145,3 +145,34 @@ $(VIEWS)_%.lib: $(FINAL).odb flow/$(LEVEL)/views.tcl flow/common/stage.tcl $(SDC
 
 .PHONY: final-views
 final-views: $(VIEWS).lef $(VIEWS)_slow.lib $(VIEWS)_fast.lib $(VIEWS)_typical.lib
+
+# leakage recovery on the finished block: cells move up in threshold where
+# slack allows, on the same places and wires, so only the stream is made
+# anew. The views of the result serve the level above.
+ECO       = $(BUILD)/eco/$(DESIGN_NAME)
+ECO_VIEWS = $(BUILD)/eco/views/$(DESIGN_NAME)
+export $(eco_SETTINGS)
+$(eval $(call stamp,eco,flow/common/eco_vt.tcl $(eco_SCRIPTS) $(LAYOUT_FILES) $(FINAL).odb $(FINAL).spef,$(eco_SETTINGS)))
+
+$(ECO).odb: $(STAMPS)/eco.sum | $(LOGS)
+	mkdir -p $(dir $@)reports
+	STAGE_INPUT=$(FINAL).odb STAGE_SPEF=$(FINAL).spef STAGE_OUTPUT=$(ECO) REPORTS_DIR=$(dir $@)reports \
+	  $(ECO_TIMING) $(PNR_SHELL) $(LOGS)/eco.log flow/common/eco_vt.tcl
+
+$(ECO).gds: $(ECO).odb $(ECO_GDS_SCRIPT) $(ECO_GDS_INPUTS) $(KLAYOUT_TECH) $(CELL_GDS)
+	$(KLAYOUT) -r $(ECO_GDS_SCRIPT) -rd design=$(DESIGN_NAME) -rd def_file=$(ECO).def \
+	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  $(ECO_GDS_ARGS) -rd out=$@ 2>&1 | tee $(LOGS)/eco_gds.log
+
+$(ECO_VIEWS).lef: $(ECO).odb $(ECO_ABSTRACT_SCRIPT)
+	mkdir -p $(dir $@)
+	STAGE_INPUT=$< ABSTRACT_LEF=$@ $(PNR_SHELL) $(LOGS)/eco_abstract.log $(ECO_ABSTRACT_SCRIPT)
+
+$(ECO_VIEWS)_%.lib: $(ECO).odb flow/$(LEVEL)/views.tcl flow/common/stage.tcl $(SDC_DIR)/func.sdc
+	mkdir -p $(dir $@)
+	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_LIBRARY=$@ REPORTS_DIR=$(BUILD)/eco/reports $(ECO_TIMING) \
+	  $(PNR_SHELL) $(LOGS)/eco_views_$*.log flow/$(LEVEL)/views.tcl
+
+.PHONY: eco eco-views
+eco: $(ECO).odb $(ECO).gds
+eco-views: $(ECO_VIEWS).lef $(ECO_VIEWS)_slow.lib $(ECO_VIEWS)_fast.lib $(ECO_VIEWS)_typical.lib

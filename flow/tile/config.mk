@@ -66,6 +66,24 @@ route_SETTINGS = $(cts_SETTINGS) DETAILED_ROUTE_ITERATIONS RCX_RULES
 # fill and the final figures at every corner
 finish_SETTINGS = FILL_CELLS RCX_RULES
 
+# leakage recovery on the finished tile, in rounds at falling setup slack
+# (ps). A swap must leave ECO_SETUP_MARGIN of setup and ECO_HOLD_MARGIN of
+# hold, or the lesser slack that the tile had before. The setup margin
+# covers the few ps that the tile's paths read worse in the top's flat
+# timing and the spread between the flow's extraction and sign-off's.
+ECO_SOURCE          = flow/common/stage.tcl
+ECO_OPEN            = open_stage
+ECO_SLACK_STEPS     = 300 150 80 50 35 25 20
+ECO_SETUP_MARGIN    = 15
+ECO_HOLD_MARGIN     = 10
+ECO_SLVT_MAX_PCT    = 32
+ECO_RVT_MIN_PCT     = 35
+ECO_GDS_SCRIPT      = flow/common/gds.py
+ECO_GDS_ARGS        = -rd cells="$(CELL_GDS) $(ADDITIONAL_GDS)"
+ECO_ABSTRACT_SCRIPT = flow/common/abstract.tcl
+eco_SETTINGS = ECO_SOURCE ECO_OPEN ECO_SLACK_STEPS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLVT_MAX_PCT \
+  ECO_RVT_MIN_PCT RCX_RULES PHYSICAL_CELLS
+
 # equivalence
 EQUIV_CLOCKS       = clk_core
 EQUIV_CONSTANTS    = scan_en=0

@@ -128,6 +128,30 @@ finish_SCRIPTS  = $(top_SCRIPTS)
 # hand-off views, each corner's with the tile's view of that corner
 export TILE_TYPICAL_LIB TYPICAL_LIB_FILES
 
+# leakage recovery on the finished top, in rounds at falling setup slack
+# (ps), timed with the tile's views after its own recovery. A swap must
+# leave ECO_SETUP_MARGIN of setup and ECO_HOLD_MARGIN of hold, or the lesser
+# slack that the top had before.
+ECO_TILE            = build/tile/eco
+ECO_TILE_LIBS       = $(foreach corner,slow fast typical,$(ECO_TILE)/views/$(TILE_MACRO)_$(corner).lib)
+ECO_SOURCE          = flow/top/setup.tcl
+ECO_OPEN            = open_top_stage
+ECO_SLACK_STEPS     = 300 150 80 50 35 25 20
+ECO_SETUP_MARGIN    = 15
+ECO_HOLD_MARGIN     = 10
+ECO_SLVT_MAX_PCT    = 32
+ECO_RVT_MIN_PCT     = 35
+ECO_TIMING          = TILE_SLOW_LIB=$(word 1,$(ECO_TILE_LIBS)) TILE_FAST_LIB=$(word 2,$(ECO_TILE_LIBS)) \
+  TILE_TYPICAL_LIB=$(word 3,$(ECO_TILE_LIBS))
+ECO_GDS_SCRIPT      = flow/top/gds.py
+ECO_GDS_INPUTS      = $(ECO_TILE)/$(TILE_MACRO).gds
+ECO_GDS_ARGS        = -rd cells="$(CELL_GDS)" -rd tile=$(TILE_MACRO) -rd tile_gds=$(ECO_GDS_INPUTS) \
+  -rd empty="$(BANK_MACRO) $(STAGING_MACRO)"
+ECO_ABSTRACT_SCRIPT = flow/top/abstract.tcl
+eco_SETTINGS = ECO_SOURCE ECO_OPEN ECO_SLACK_STEPS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLVT_MAX_PCT \
+  ECO_RVT_MIN_PCT RCX_RULES PHYSICAL_CELLS
+eco_SCRIPTS  = flow/top/setup.tcl $(ECO_TILE_LIBS)
+
 # equivalence, with scan held off and the scan outputs left out
 EQUIV_CLOCKS       = clk_core clk_reg
 EQUIV_CONSTANTS    = scan_en=0
