@@ -13,12 +13,15 @@ include flow/common/level.mk
 .DEFAULT_GOAL := all
 
 # every result from the committed files: both levels to GDS with the tile's
-# views and the top's hand-off, then the own checks of the routed layout
+# views and the top's hand-off, the own checks of the routed layout, then
+# the leakage recovery of both levels
 .PHONY: all
 all:
 	$(MAKE) LEVEL=tile final final-views
 	$(MAKE) LEVEL=top handoff ir flat-timing
 	$(MAKE) scan-test reset-test
+	$(MAKE) LEVEL=tile eco eco-views
+	$(MAKE) LEVEL=top eco eco-views
 
 # continuous integration: the function checks of the top, the tile through
 # global placement with its netlist proved and held to the floorplan targets,

@@ -128,8 +128,9 @@ $(BUILD)/final.png: $(FINAL).odb flow/common/picture.tcl
 	STAGE_INPUT=$(FINAL).def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(LOGS)/final_picture.log flow/common/picture.tcl
 
+FINAL_GDS ?= $(FINAL).gds
 .PHONY: final final-picture
-final: $(FINAL).odb $(FINAL).gds
+final: $(FINAL).odb $(FINAL_GDS)
 final-picture: $(BUILD)/final.png
 
 # views of the finished block for the level above, by the level's own

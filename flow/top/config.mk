@@ -159,5 +159,8 @@ EQUIV_REMOVE_PORTS = scan_out
 
 STAGES = floorplan pins power scan global detail cts groute route hold finish
 
+# the top's stream holds the tile's layout, so it is the hand-off's
+FINAL_GDS = build/top/handoff/$(DESIGN_NAME).gds
+
 # the tile's views, the hand-off and the static drop
 include flow/top/rules.mk
