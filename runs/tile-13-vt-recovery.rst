@@ -115,3 +115,16 @@ did not take; scan shift through the chains of the ECO netlist, which
 sign-off does not trace; and flat timing of the ECO tile inside the top.
 The registers' clock pin loads changed by about 0.014 fF for each step,
 which the checks above cover but the tree was not rebalanced for.
+
+Recorded run
+------------
+
+The whole run was made again with ``--record`` on commit ``7457a97`` (47
+minutes, ``-j 4``):
+
+.. code-block:: text
+
+   SIGNOFF PASS gridder_tile_eco: 27 passed; not applicable: macros, antenna, rebuilt,
+         levels, goals, faults, record
+
+The recovered tile is signed off.
