@@ -36,3 +36,4 @@ top-13-final,top,756d29b,12_finish,0.0,0.0,7.2,4,0,6083.4,42220,"whole sign-off 
 tile-13-vt-recovery,tile,756d29b-dirty,eco,0.0,0.0,12.4,,0,,27863,"leakage recovery on the routed tile: RVT 48.8 to 75.7%, SLVT 15.3 to 7.5%, leakage at SS 385 to 255 uW; sign-off setup +18.7, hold +12.4; FAIL on record only (not yet recorded)"
 top-14-vt-recovery,top,756d29b-dirty,eco,0.0,0.0,13.0,,0,,42220,"leakage recovery on the routed top with the tile's ECO views: RVT 90.8 to 95.4%, SLVT 3.0 to 1.4%, cell leakage at SS 280 to 183 uW; sign-off setup +11.5, hold +13.0; flat +14.0/+12.4; FAIL on power, ir (lock), levels and record"
 tile-13-vt-recovery-record,tile,7457a97,eco,0.0,0.0,12.4,,0,,27863,"whole sign-off of the recovered tile with --record: SIGNOFF PASS, 27 checks"
+top-14-vt-recovery-record,top,7457a97,eco,0.0,0.0,13.0,,0,,42220,"recorded whole sign-off of the recovered top: 27 passed, power and ir open on the lock, levels failed (tile report missing at start; --only levels passes alone)"

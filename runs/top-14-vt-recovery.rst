@@ -108,3 +108,13 @@ this configuration. ``levels`` fails because the tile's ECO run failed on
 Not checked here: power and static drop of the ECO top, for the reason
 above; runs with ``--record`` at either level; scan shift through the ECO
 netlists, which sign-off does not trace.
+
+Recorded run
+------------
+
+The whole run with ``--record`` on commit ``7457a97`` (88 minutes) passed
+27 checks, DRC and frozen among them, with setup +11.5 ps and hold +13.0 ps.
+``power`` and ``ir`` stand open on the locked ``macro_mw``. ``levels``
+failed because the tile's report was missing when this run began. Both runs
+had started together, and the tile's run had emptied its folder. Run alone
+afterwards, ``--only levels`` passed. The whole run was not repeated.
