@@ -7,7 +7,7 @@ ir_drop_pct = 1.5
 top_layer = "M7"
 top_supply_layer = "M9"
 [power]
-macro_mw.fakeregfile_128x64 = 1.2
+macro_mw.fakeregfile_64x64 = 1.2
 macro_mw.fakeram_256x64 = 0.9
 [[timing.clock]]
 name = "clk_core"
@@ -54,4 +54,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 [[goal]]
 figure = "bench_mvis_per_s"
-min = 281.0
+min = 562.0
+[[goal]]
+figure = "die_area_um2"
+max = 143965.0

@@ -130,14 +130,12 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "the reset pins as in func: the synchronizers and the copy of rst_core_n in clk_reg are off the chains, so shifting passes no reset"
 
-# The specification's 1.2 mW per grid SRAM, for the macro that LANES = 4
-# uses. The block is fed at the chip's bumps on M9: 16 um bumps, one of each
+# The block is fed at the chip's bumps on M9: 16 um bumps, one of each
 # rail in every square of about 40 um (39.76 x 43.29 um), VDD a quarter and
 # VSS three quarters of a step in from the die's lower left corner, none
 # over the notch. Each source is a point on an M9 strap of the bump's rail
 # that passes under the bump, at the bump's centre.
 [power]
-macro_mw.fakeregfile_64x64 = 1.2
 sources.VDD = [
   ["M9", 5.320, 10.778], ["M9", 11.800, 10.778], ["M9", 5.320, 53.888], ["M9", 11.800, 53.888],
   ["M9", 5.320, 96.998], ["M9", 11.800, 96.998], ["M9", 5.320, 140.108], ["M9", 11.800, 140.108],
