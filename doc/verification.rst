@@ -28,6 +28,10 @@ expected.
        register host, port rules and the runs
    * - ``tests/cases/kernel_coefficients.hex``
      - The kernel's 40 coefficients
+   * - ``tests/cases/kernel_coefficients.py``
+     - Generator of the coefficient file
+   * - ``tests/check_coefficients.sh``
+     - Compares the coefficient file with a fresh output of its generator
    * - ``tb/run_bench.sh``
      - Builds and runs the bench in Verilator for the engineers' own use,
        on ``rtl/`` or on a copy of it named by ``RTL``
@@ -92,8 +96,13 @@ Test inputs
 ``tests/cases/kernel_coefficients.hex`` holds a least-squares fit of
 ``0.98 * 65535 * exp(18.4 * (sqrt(1 - x^2) - 1))`` with
 ``x = (t - 3 - f) / 4``, one degree-4 polynomial in ``f`` for each tap, in
-weight LSBs. The largest coefficient is 64,211 and the smallest -42,596, so
-the set fits 18 bits. Other runs use coefficients drawn from the run's seed or
+weight LSBs. The fit is made at the 4096 fractions ``f = k / 4096`` that the
+tile evaluates, and each coefficient is rounded to the nearest integer. The
+largest coefficient is 64,211 and the smallest -42,596, so the set fits 18
+bits. ``tests/cases/kernel_coefficients.py`` writes the file, and
+``tests/check_coefficients.sh`` fails when the committed file differs from its
+output. ``tb/run_bench.sh`` and ``tests/ci.sh`` run that check before the
+bench is built. Other runs use coefficients drawn from the run's seed or
 the few values given in the run's code.
 
 Port rules

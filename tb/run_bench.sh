@@ -47,6 +47,9 @@ endmodule
 EOF
 fi
 
+# coefficient set against its generator
+tests/check_coefficients.sh
+
 if [[ "${NO_BUILD:-0}" != 1 ]]; then
   sources=("$out/kit_cells.sv" "$rtl"/common/*.sv "$rtl"/tile/*.sv "$rtl"/top/*.sv tb/macros/*.sv
            model/gridder_model_pkg.sv tb/gridder_tb_pkg.sv tb/gridder_tb.sv)

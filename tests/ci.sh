@@ -34,6 +34,7 @@ signoff_step() {
 
 mkdir -p build/signoff
 
+step coefficients tests/check_coefficients.sh
 step function signoff_step build/signoff/ci-function signoff/gridder.toml --only lock,design,bench,coverage,mutants
 step tile-layout make LEVEL=tile global equiv-global check-floorplan-global abstract views
 step tile-early signoff_step build/signoff/ci-tile-early signoff/gridder_tile.toml --early build/tile/5_global.def
