@@ -11,3 +11,6 @@ SIMULATE = poppy sim --threads $(THREADS)
 
 # equivalence of a netlist with the RTL, see tools/equiv.sh
 EQUIVALENCE = tools/equiv.sh
+
+# the router's own settings, sourced by the stage of the same name
+TOOL_HOOKS = tools/hooks
