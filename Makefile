@@ -18,10 +18,25 @@ include flow/common/level.mk
 .PHONY: all
 all:
 	$(MAKE) LEVEL=tile final final-views
-	$(MAKE) LEVEL=top handoff ir flat-timing
+	$(MAKE) LEVEL=top final-handoff ir flat-timing
 	$(MAKE) scan-test reset-test
 	$(MAKE) LEVEL=tile eco eco-views
 	$(MAKE) LEVEL=top eco eco-views
+	$(MAKE) handoff
+
+# the hand-off of the recovered design, in build/handoff with its manifest
+.PHONY: handoff
+handoff:
+	$(MAKE) LEVEL=tile eco eco-views vt-counts build/tile/eco/gridder_tile.rc.spef
+	$(MAKE) LEVEL=top eco eco-views vt-counts eco-picture build/top/eco/gridder.rc.spef
+	flow/common/handoff.sh build/handoff
+
+# both levels from the committed files to the hand-off, then the four
+# sign-off configurations one at a time and the own checks of the recovered
+# layouts; fails unless each gives its pass
+.PHONY: signoff
+signoff:
+	SIMULATE="$(SIMULATE)" tests/signoff.sh
 
 # continuous integration: the function checks of the top, the tile through
 # global placement with its netlist proved and held to the floorplan targets,

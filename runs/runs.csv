@@ -37,3 +37,7 @@ tile-13-vt-recovery,tile,756d29b-dirty,eco,0.0,0.0,12.4,,0,,27863,"leakage recov
 top-14-vt-recovery,top,756d29b-dirty,eco,0.0,0.0,13.0,,0,,42220,"leakage recovery on the routed top with the tile's ECO views: RVT 90.8 to 95.4%, SLVT 3.0 to 1.4%, cell leakage at SS 280 to 183 uW; sign-off setup +11.5, hold +13.0; flat +14.0/+12.4; FAIL on power, ir (lock), levels and record"
 tile-13-vt-recovery-record,tile,7457a97,eco,0.0,0.0,12.4,,0,,27863,"whole sign-off of the recovered tile with --record: SIGNOFF PASS, 27 checks"
 top-14-vt-recovery-record,top,7457a97,eco,0.0,0.0,13.0,,0,,42220,"recorded whole sign-off of the recovered top: 27 passed, power and ir open on the lock, levels failed (tile report missing at start; --only levels passes alone)"
+top-15-hold-on-rc,top,c08eb66-dirty,12_finish,0.0,0.0,7.0,,0,6029.9,41502,"hold stage on sign-off's extraction (OpenROAD) at a 5 ps margin: 1311 hold buffers on the routed wires; flow on that extraction setup +16.1, hold +7.0"
+top-16-sram-lead-90,top,c08eb66-dirty,12_finish,0.0,0.0,10.0,3,0,5908.1,39629,"SRAM clock lead 50 to 90 ps: hold buffers 3836 to 1888; flow setup +34.6, hold +10.0; sign-off --only slack,electrical setup +31.0, hold +10.0"
+top-17-no-crosstalk-buffers,top,a39a08f-dirty,12_finish,0.0,0.0,10.7,5,0,4847.9,30972,"router's crosstalk buffering off from global placement: cells 39629 to 30972; flow setup +45.6, hold +10.7; sign-off --only slack,electrical setup +48.8, hold +10.7"
+top-17-eco,top,a39a08f-dirty,eco,0.0,0.0,12.2,,0,,30972,"leakage recovery on run 17: RVT 90.1 to 93.5%, SLVT 3.7 to 1.8%, cell leakage at SS 182.4 to 139.5 uW; flow setup +16.0, hold +12.2 on sign-off's extraction"

@@ -114,10 +114,18 @@ check-floorplan-global: $(BUILD)/$(filter %_global,$(stage_outputs)).odb flow/co
 # stage, and the stream of its DEF with the cells' own layout
 FINAL    = $(BUILD)/final/$(DESIGN_NAME)
 finished = $(BUILD)/$(lastword $(stage_outputs))
-$(FINAL).odb: $(finished).odb
+FINAL_SPEF_SOURCE ?= $(finished).spef
+$(FINAL).odb: $(finished).odb $(FINAL_SPEF_SOURCE)
 	mkdir -p $(dir $@)
-	for kind in def v spef; do cp $(finished).$$kind $(FINAL).$$kind; done
+	for kind in def v; do cp $(finished).$$kind $(FINAL).$$kind; done
+	cp $(FINAL_SPEF_SOURCE) $(FINAL).spef
 	cp $< $@
+
+# parasitics of a routed layout by sign-off's extractor, X.rc.spef from the
+# DEF beside X.odb, for the flow's timing of routed stages
+$(BUILD)/%.rc.spef: $(BUILD)/%.odb flow/common/extract.tcl
+	STAGE_DEF=$(BUILD)/$*.def SPEF_OUTPUT=$@ $(OPENROAD) -log $(LOGS)/extract_$(subst /,_,$*).log \
+	  flow/common/extract.tcl
 
 $(FINAL).gds: $(FINAL).odb flow/common/gds.py $(KLAYOUT_TECH) $(CELL_GDS)
 	$(KLAYOUT) -r flow/common/gds.py -rd design=$(DESIGN_NAME) -rd def_file=$(FINAL).def \
@@ -169,11 +177,20 @@ $(ECO_VIEWS).lef: $(ECO).odb $(ECO_ABSTRACT_SCRIPT)
 	mkdir -p $(dir $@)
 	STAGE_INPUT=$< ABSTRACT_LEF=$@ $(PNR_SHELL) $(LOGS)/eco_abstract.log $(ECO_ABSTRACT_SCRIPT)
 
-$(ECO_VIEWS)_%.lib: $(ECO).odb flow/$(LEVEL)/views.tcl flow/common/stage.tcl $(SDC_DIR)/func.sdc
+$(ECO_VIEWS)_%.lib: $(ECO).odb flow/$(LEVEL)/views.tcl flow/common/stage.tcl $(SDC_DIR)/func.sdc $(ECO_VIEW_SPEF)
 	mkdir -p $(dir $@)
 	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_LIBRARY=$@ REPORTS_DIR=$(BUILD)/eco/reports $(ECO_TIMING) \
+	  VIEW_SPEF=$(ECO_VIEW_SPEF) \
 	  $(PNR_SHELL) $(LOGS)/eco_views_$*.log flow/$(LEVEL)/views.tcl
 
 .PHONY: eco eco-views
 eco: $(ECO).odb $(ECO).gds
 eco-views: $(ECO_VIEWS).lef $(ECO_VIEWS)_slow.lib $(ECO_VIEWS)_fast.lib $(ECO_VIEWS)_typical.lib
+
+# threshold mix of the recovered block, which fails outside the
+# specification's shares
+$(ECO).vt_counts.txt: $(ECO).odb flow/common/vt_counts.tcl
+	STAGE_INPUT=$< VT_REPORT=$@ $(ECO_TIMING) $(PNR_SHELL) $(LOGS)/vt_counts.log flow/common/vt_counts.tcl
+
+.PHONY: vt-counts
+vt-counts: $(ECO).vt_counts.txt

@@ -66,8 +66,8 @@ MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 PLACE_DENSITY     = 0.55
 global_SETTINGS   = $(top_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SCAN_EXCLUDE \
-  ROUTING_LAYER_ADJUSTMENT
-global_SCRIPTS    = $(top_SCRIPTS) flow/common/scan.tcl flow/top/chains.tcl
+  ROUTING_LAYER_ADJUSTMENT TOOL_HOOKS
+global_SCRIPTS    = $(top_SCRIPTS) flow/common/scan.tcl flow/top/chains.tcl $(wildcard $(TOOL_HOOKS)/top_global.tcl)
 
 # detailed placement, with a buffer at every port
 BANK_GATE_SETBACK = 2.0
@@ -85,7 +85,7 @@ CTS_MAX_SLEW            = 50
 CTS_CLUSTER_DIAMETER    = 40
 CLOCK_WIRE_LAYER        = M5
 MIN_CLOCK_ROUTING_LAYER = M4
-SRAM_CLOCK_LEAD         = 50
+SRAM_CLOCK_LEAD         = 90
 SRAM_CLOCK_TOLERANCE    = 8
 SRAM_CLOCK_HEAD         = BUFx4_ASAP7_75t_L
 SRAM_CLOCK_LONG_WAY     = 60
@@ -116,14 +116,17 @@ ROUTE_OVERFLOW_LIMIT      = 128
 route_SETTINGS = $(cts_SETTINGS) DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_SECONDS ROUTE_OVERFLOW_LIMIT RCX_RULES
 route_SCRIPTS  = $(top_SCRIPTS)
 
-# hold repair on the routed, extracted database
-ROUTED_HOLD_MARGIN = 10
-hold_SETTINGS = $(route_SETTINGS) ROUTED_HOLD_MARGIN
-hold_SCRIPTS  = $(top_SCRIPTS)
+# hold repair on the routed database, timed on sign-off's extraction of it
+# (HOLD_SPEF), whose figures the margin rests on
+ROUTED_HOLD_MARGIN = 5
+HOLD_SPEF = build/top/10_route.rc.spef
+hold_SETTINGS = $(route_SETTINGS) ROUTED_HOLD_MARGIN HOLD_SPEF
+hold_SCRIPTS  = $(top_SCRIPTS) $(HOLD_SPEF)
 
-# fill and the final database
+# fill and the final database, whose parasitics are sign-off's extraction
 finish_SETTINGS = $(top_SETTINGS) FILL_CELLS RCX_RULES
 finish_SCRIPTS  = $(top_SCRIPTS)
+FINAL_SPEF_SOURCE = build/top/12_finish.rc.spef
 
 # hand-off views, each corner's with the tile's view of that corner
 export TILE_TYPICAL_LIB TYPICAL_LIB_FILES
@@ -148,6 +151,7 @@ ECO_GDS_INPUTS      = $(ECO_TILE)/$(TILE_MACRO).gds
 ECO_GDS_ARGS        = -rd cells="$(CELL_GDS)" -rd tile=$(TILE_MACRO) -rd tile_gds=$(ECO_GDS_INPUTS) \
   -rd empty="$(BANK_MACRO) $(STAGING_MACRO)"
 ECO_ABSTRACT_SCRIPT = flow/top/abstract.tcl
+ECO_VIEW_SPEF       = build/top/eco/$(DESIGN_NAME).rc.spef
 eco_SETTINGS = ECO_SOURCE ECO_OPEN ECO_SLACK_STEPS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLVT_MAX_PCT \
   ECO_RVT_MIN_PCT RCX_RULES PHYSICAL_CELLS
 eco_SCRIPTS  = flow/top/setup.tcl $(ECO_TILE_LIBS)

@@ -3,6 +3,10 @@ source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] chains.tcl]
 
 open_top_stage
+set hook [file join [setting TOOL_HOOKS] top_global.tcl]
+if {[file exists $hook]} {
+  source $hook
+}
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
 foreach {layers adjustment} [setting ROUTING_LAYER_ADJUSTMENT] {
   set_global_routing_layer_adjustment $layers $adjustment

@@ -7,10 +7,12 @@ set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYE
 set reports [setting REPORTS_DIR]/[file tail [setting STAGE_OUTPUT]]
 set block [ord::get_db_block]
 
-# timing on the routed wires
-set_extraction_rules_file [setting RCX_RULES]
-extract_parasitics -for_timing
+# timing on the routed wires as sign-off extracts them, every corner from
+# the one file
 reread_constraints
+foreach scene [flow_scenes] {
+  read_spef -corner $scene [setting HOLD_SPEF]
+}
 
 # cells before the repair
 set before [dict create]
@@ -18,9 +20,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# hold repair
-# Sign-off reads hold at FF up to 7 ps worse than this flow at the SRAM
-# inputs, so the routed top is padded to ROUTED_HOLD_MARGIN.
+# hold repair to ROUTED_HOLD_MARGIN on sign-off's parasitics
 global_route -start_incremental
 repair_timing -hold -hold_margin [setting ROUTED_HOLD_MARGIN] -skip_cell_moves
 detailed_placement
@@ -63,7 +63,10 @@ check_placement
 global_connect
 check_supplies
 
+# the router's own extraction of the new wires; the report on sign-off's
+# extraction is made by the level's routed-timing target
 save_stage
+set_extraction_rules_file [setting RCX_RULES]
 extract_parasitics -for_timing
 reread_constraints
 report_stage [dict merge [clock_metrics] [list antenna_violations $antennas hold_cells_added $added \

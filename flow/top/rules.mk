@@ -23,9 +23,10 @@ $(TILE_VIEWS)/%: FORCE | $(TILE_VIEWS)
 # the tile's stream, merged into its eight instances once the tile is routed
 TILE_GDS = $(TILE_BUILD)/final/$(TILE_MACRO).gds
 
-# hand-off of the top: the stream with the tile's own layout, the abstract
-# with the notch, the timing views by corner and the constraints, beside the
-# database, DEF, netlist and parasitics that the common final target copies
+# views of the routed top before recovery: the stream with the tile's own
+# layout, the abstract with the notch, the timing views by corner and the
+# constraints, beside the database, DEF, netlist and parasitics that the
+# common final target copies. Sign-off of the top and the recovery read them.
 HANDOFF = build/top/handoff/$(DESIGN_NAME)
 TOP_FINAL = build/top/final/$(DESIGN_NAME)
 
@@ -42,7 +43,8 @@ $(HANDOFF).lef: $(TOP_FINAL).odb flow/top/abstract.tcl
 
 $(HANDOFF)_%.lib: $(TOP_FINAL).odb flow/top/views.tcl $(SDC_DIR)/func.sdc $(TILE_TYPICAL_LIB)
 	mkdir -p $(dir $@)
-	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_LIBRARY=$@ $(PNR_SHELL) $(LOGS)/handoff_views_$*.log flow/top/views.tcl
+	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_LIBRARY=$@ VIEW_SPEF=$(TOP_FINAL).spef \
+	  $(PNR_SHELL) $(LOGS)/handoff_views_$*.log flow/top/views.tcl
 
 $(HANDOFF)_%.sdc: $(SDC_DIR)/%.sdc
 	mkdir -p $(dir $@)
@@ -54,8 +56,14 @@ $(HANDOFF).png: $(TOP_FINAL).odb flow/top/image.tcl
 	STAGE_INPUT=$(TOP_FINAL).def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(LOGS)/handoff_picture.log flow/top/image.tcl
 
-.PHONY: handoff
-handoff: $(TOP_FINAL).odb $(HANDOFF).gds $(HANDOFF).lef $(HANDOFF)_slow.lib $(HANDOFF)_fast.lib \
+# the picture of the recovered top
+build/top/eco/$(DESIGN_NAME).png: build/top/eco/$(DESIGN_NAME).odb flow/top/image.tcl
+	STAGE_INPUT=build/top/eco/$(DESIGN_NAME).def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log build/top/logs/eco_picture.log flow/top/image.tcl
+
+.PHONY: final-handoff eco-picture
+eco-picture: build/top/eco/$(DESIGN_NAME).png
+final-handoff: $(TOP_FINAL).odb $(HANDOFF).gds $(HANDOFF).lef $(HANDOFF)_slow.lib $(HANDOFF)_fast.lib \
   $(HANDOFF)_typical.lib $(HANDOFF)_func.sdc $(HANDOFF)_shift.sdc $(HANDOFF).png
 
 # static drop at the estimated power, on the final database or on a stage
@@ -82,3 +90,36 @@ flat-timing: flow/top/flat_timing.tcl $(TOP_FINAL).v $(TOP_FINAL).spef $(FLAT_TI
 	  FLAT_TILE_NETLIST=$(FLAT_TILE).v FLAT_TILE_SPEF=$(FLAT_TILE).spef \
 	  $(PNR_SHELL) $(FLAT_BUILD)/$$corner.log flow/top/flat_timing.tcl || status=1; \
 	done; exit $$status
+
+# timing of the routed stages and of the recovered top on sign-off's
+# extraction, which the flow's own reports of those stages read differently
+ROUTED_STAGES = 10_route 11_hold 12_finish
+build/top/reports/%.rc.metrics: build/top/%.odb build/top/%.rc.spef flow/top/timing.tcl flow/top/setup.tcl
+	STAGE_INPUT=build/top/$*.odb STAGE_SPEF=build/top/$*.rc.spef STAGE_OUTPUT=build/top/$* \
+	  $(PNR_SHELL) build/top/logs/timing_$*.log flow/top/timing.tcl
+build/top/eco/reports/$(DESIGN_NAME).rc.metrics: build/top/eco/$(DESIGN_NAME).odb $(ECO_VIEW_SPEF) \
+  flow/top/timing.tcl flow/top/setup.tcl
+	STAGE_INPUT=build/top/eco/$(DESIGN_NAME).odb STAGE_SPEF=$(ECO_VIEW_SPEF) STAGE_OUTPUT=build/top/eco/$(DESIGN_NAME) \
+	  REPORTS_DIR=build/top/eco/reports $(ECO_TIMING) $(PNR_SHELL) build/top/logs/timing_eco.log flow/top/timing.tcl
+.PHONY: routed-timing eco-routed-timing
+routed-timing: $(foreach stage,$(ROUTED_STAGES),build/top/reports/$(stage).rc.metrics)
+eco-routed-timing: build/top/eco/reports/$(DESIGN_NAME).rc.metrics
+
+# flat timing of the recovered top with the recovered tile in its instances
+ECO_FLAT_BUILD = build/flat_eco
+ECO_FLAT_TILE  = build/tile/eco/$(TILE_MACRO)
+.PHONY: eco-flat-timing
+eco-flat-timing: flow/top/flat_timing.tcl build/top/eco/$(DESIGN_NAME).v $(ECO_VIEW_SPEF) $(ECO_FLAT_TILE).v $(ECO_FLAT_TILE).spef
+	mkdir -p $(ECO_FLAT_BUILD)
+	status=0; for corner in $(FLAT_CORNERS); do \
+	  FLAT_CORNER=$$corner FLAT_OUTPUT=$(ECO_FLAT_BUILD)/$$corner \
+	  FLAT_TOP_NETLIST=build/top/eco/$(DESIGN_NAME).v FLAT_TOP_SPEF=$(ECO_VIEW_SPEF) \
+	  FLAT_TILE_NETLIST=$(ECO_FLAT_TILE).v FLAT_TILE_SPEF=$(ECO_FLAT_TILE).spef \
+	  $(PNR_SHELL) $(ECO_FLAT_BUILD)/$$corner.log flow/top/flat_timing.tcl || status=1; \
+	done; exit $$status
+
+# cells of the routed top and of the recovered top by the step that made them
+build/top/reports/cell_classes.txt: build/top/final/$(DESIGN_NAME).odb flow/top/cell_classes.tcl
+	STAGE_INPUT=$< CLASS_REPORT=$@ $(PNR_SHELL) build/top/logs/cell_classes.log flow/top/cell_classes.tcl
+.PHONY: cell-classes
+cell-classes: build/top/reports/cell_classes.txt

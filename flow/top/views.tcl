@@ -10,8 +10,7 @@ foreach lib [concat [setting ${upper}_LIB_FILES] [setting SRAM_LIBS] $tile_lib] 
 }
 read_db [setting STAGE_INPUT]
 source [setting SET_RC_TCL]
-set_extraction_rules_file [setting RCX_RULES]
-extract_parasitics -for_timing
+read_spef [setting VIEW_SPEF]
 
 # The functional constraints without their driving cells, which the model
 # would count into every arc of the clock ports and which name the slow

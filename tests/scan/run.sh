@@ -6,8 +6,10 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 : "${SIMULATE:?SIMULATE must give the simulator command}"
 
+# the routed netlists of stage final, or of the recovery with SCAN_STAGE=eco
 level=${1:-tile}
-out=build/scan/$level
+stage=${SCAN_STAGE:-final}
+out=build/scan/$stage/$level
 mkdir -p "$out"
 
 # run-time copies of the kit's cell models, one per threshold voltage
@@ -24,13 +26,13 @@ if [[ ! -d $cells ]]; then
 fi
 
 # chain lengths and parities from the netlists, the top's through its tiles
-python3 tests/scan/chains.py build/tile/final/gridder_tile.v 4 > build/scan/tile_chains.txt
+python3 tests/scan/chains.py build/tile/$stage/gridder_tile.v 4 > build/scan/$stage/tile_chains.txt
 case $level in
-  tile) netlists=(build/tile/final/gridder_tile.v); extra=()
-        cp build/scan/tile_chains.txt "$out/chains.txt" ;;
-  top)  netlists=(build/tile/final/gridder_tile.v build/top/final/gridder.v)
+  tile) netlists=(build/tile/$stage/gridder_tile.v); extra=()
+        cp build/scan/$stage/tile_chains.txt "$out/chains.txt" ;;
+  top)  netlists=(build/tile/$stage/gridder_tile.v build/top/$stage/gridder.v)
         extra=(-D TOP tb/macros/*.sv)
-        python3 tests/scan/chains.py build/top/final/gridder.v 9 gridder_tile build/scan/tile_chains.txt \
+        python3 tests/scan/chains.py build/top/$stage/gridder.v 9 gridder_tile build/scan/$stage/tile_chains.txt \
           > "$out/chains.txt" ;;
   *)    echo "no level named $level"; exit 1 ;;
 esac
