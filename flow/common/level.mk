@@ -38,6 +38,14 @@ $(STAMPS)/$(1).sum: FORCE $(2) | $(STAMPS)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# the scripts and constraints of the outputs that are not stages (views,
+# streams, pictures, extractions, reports), as one stamp, so that these too
+# are made again when a script changes in content, not in date
+OUTPUT_SCRIPTS = $(sort $(wildcard flow/common/*.tcl flow/common/*.py flow/common/*.sh \
+  flow/$(LEVEL)/*.tcl flow/$(LEVEL)/*.py $(SDC_DIR)/*.sdc))
+$(eval $(call stamp,outputs,$(OUTPUT_SCRIPTS),))
+SCRIPTS = $(STAMPS)/outputs.sum
+
 # synthesis
 synth_FILES = tools/synth.tcl $(VERILOG_FILES) $(ADDITIONAL_LIBS) $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc)
 $(eval $(call stamp,synth,$(synth_FILES),$(synth_SETTINGS) DESIGN_NAME VERILOG_TOP_PARAMS \
@@ -82,16 +90,16 @@ equiv-final: $(BUILD)/equiv/$(lastword $(stage_outputs)).pass
 
 # views for the level above and a picture of the placed block
 placed = $(BUILD)/$(filter %_detail,$(stage_outputs))
-$(BUILD)/$(DESIGN_NAME).lef: $(placed).odb flow/common/abstract.tcl
+$(BUILD)/$(DESIGN_NAME).lef: $(placed).odb $(SCRIPTS)
 	STAGE_INPUT=$< ABSTRACT_LEF=$@ $(PNR_SHELL) $(LOGS)/abstract.log flow/common/abstract.tcl
 
-$(placed).png: $(placed).odb flow/common/picture.tcl
+$(placed).png: $(placed).odb $(SCRIPTS)
 	STAGE_INPUT=$(placed).def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(LOGS)/picture.log flow/common/picture.tcl
 
 # timing views of the placed block, whose clock is still ideal, so that the
 # level above can start; each corner in a session of its own
-$(BUILD)/$(DESIGN_NAME)_%.lib: $(placed).odb flow/common/views.tcl $(SDC_DIR)/func.sdc
+$(BUILD)/$(DESIGN_NAME)_%.lib: $(placed).odb $(SCRIPTS)
 	STAGE_INPUT=$< VIEW_CORNER=$* $(PNR_SHELL) $(LOGS)/views_$*.log flow/common/views.tcl
 
 .PHONY: place abstract views picture
@@ -123,16 +131,16 @@ $(FINAL).odb: $(finished).odb $(FINAL_SPEF_SOURCE)
 
 # parasitics of a routed layout by sign-off's extractor, X.rc.spef from the
 # DEF beside X.odb, for the flow's timing of routed stages
-$(BUILD)/%.rc.spef: $(BUILD)/%.odb flow/common/extract.tcl
+$(BUILD)/%.rc.spef: $(BUILD)/%.odb $(SCRIPTS)
 	STAGE_DEF=$(BUILD)/$*.def SPEF_OUTPUT=$@ $(OPENROAD) -log $(LOGS)/extract_$(subst /,_,$*).log \
 	  flow/common/extract.tcl
 
-$(FINAL).gds: $(FINAL).odb flow/common/gds.py $(KLAYOUT_TECH) $(CELL_GDS)
+$(FINAL).gds: $(FINAL).odb $(SCRIPTS) $(KLAYOUT_TECH) $(CELL_GDS)
 	$(KLAYOUT) -r flow/common/gds.py -rd design=$(DESIGN_NAME) -rd def_file=$(FINAL).def \
 	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 	  -rd cells="$(CELL_GDS) $(ADDITIONAL_GDS)" -rd out=$@ 2>&1 | tee $(LOGS)/gds.log
 
-$(BUILD)/final.png: $(FINAL).odb flow/common/picture.tcl
+$(BUILD)/final.png: $(FINAL).odb $(SCRIPTS)
 	STAGE_INPUT=$(FINAL).def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(LOGS)/final_picture.log flow/common/picture.tcl
 
@@ -144,11 +152,11 @@ final-picture: $(BUILD)/final.png
 # views of the finished block for the level above, by the level's own
 # script; each corner in a session of its own
 VIEWS = $(BUILD)/views/$(DESIGN_NAME)
-$(VIEWS).lef: $(FINAL).odb flow/common/abstract.tcl
+$(VIEWS).lef: $(FINAL).odb $(SCRIPTS)
 	mkdir -p $(dir $@)
 	STAGE_INPUT=$< ABSTRACT_LEF=$@ $(PNR_SHELL) $(LOGS)/final_abstract.log flow/common/abstract.tcl
 
-$(VIEWS)_%.lib: $(FINAL).odb flow/$(LEVEL)/views.tcl flow/common/stage.tcl $(SDC_DIR)/func.sdc
+$(VIEWS)_%.lib: $(FINAL).odb $(SCRIPTS)
 	mkdir -p $(dir $@)
 	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_LIBRARY=$@ $(PNR_SHELL) $(LOGS)/final_views_$*.log flow/$(LEVEL)/views.tcl
 
@@ -168,16 +176,16 @@ $(ECO).odb: $(STAMPS)/eco.sum | $(LOGS)
 	STAGE_INPUT=$(FINAL).odb STAGE_SPEF=$(FINAL).spef STAGE_OUTPUT=$(ECO) REPORTS_DIR=$(dir $@)reports \
 	  $(ECO_TIMING) $(PNR_SHELL) $(LOGS)/eco.log flow/common/eco_vt.tcl
 
-$(ECO).gds: $(ECO).odb $(ECO_GDS_SCRIPT) $(ECO_GDS_INPUTS) $(KLAYOUT_TECH) $(CELL_GDS)
+$(ECO).gds: $(ECO).odb $(SCRIPTS) $(ECO_GDS_INPUTS) $(KLAYOUT_TECH) $(CELL_GDS)
 	$(KLAYOUT) -r $(ECO_GDS_SCRIPT) -rd design=$(DESIGN_NAME) -rd def_file=$(ECO).def \
 	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 	  $(ECO_GDS_ARGS) -rd out=$@ 2>&1 | tee $(LOGS)/eco_gds.log
 
-$(ECO_VIEWS).lef: $(ECO).odb $(ECO_ABSTRACT_SCRIPT)
+$(ECO_VIEWS).lef: $(ECO).odb $(SCRIPTS)
 	mkdir -p $(dir $@)
 	STAGE_INPUT=$< ABSTRACT_LEF=$@ $(PNR_SHELL) $(LOGS)/eco_abstract.log $(ECO_ABSTRACT_SCRIPT)
 
-$(ECO_VIEWS)_%.lib: $(ECO).odb flow/$(LEVEL)/views.tcl flow/common/stage.tcl $(SDC_DIR)/func.sdc $(ECO_VIEW_SPEF)
+$(ECO_VIEWS)_%.lib: $(ECO).odb $(SCRIPTS) $(ECO_VIEW_SPEF)
 	mkdir -p $(dir $@)
 	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_LIBRARY=$@ REPORTS_DIR=$(BUILD)/eco/reports $(ECO_TIMING) \
 	  VIEW_SPEF=$(ECO_VIEW_SPEF) \
@@ -189,7 +197,7 @@ eco-views: $(ECO_VIEWS).lef $(ECO_VIEWS)_slow.lib $(ECO_VIEWS)_fast.lib $(ECO_VI
 
 # threshold mix of the recovered block, which fails outside the
 # specification's shares
-$(ECO).vt_counts.txt: $(ECO).odb flow/common/vt_counts.tcl
+$(ECO).vt_counts.txt: $(ECO).odb $(SCRIPTS)
 	STAGE_INPUT=$< VT_REPORT=$@ $(ECO_TIMING) $(PNR_SHELL) $(LOGS)/vt_counts.log flow/common/vt_counts.tcl
 
 .PHONY: vt-counts

@@ -1,3 +1,6 @@
+# the stamp of the level's output scripts, whose rule the common rules make
+TOP_OUTPUT_STAMP = build/top/stamps/outputs.sum
+
 # tile views
 # The top takes the newest views that the tile flow has written: those of the
 # routed tile under build/tile/views once its LEF and every corner's Liberty
@@ -30,34 +33,34 @@ TILE_GDS = $(TILE_BUILD)/final/$(TILE_MACRO).gds
 HANDOFF = build/top/handoff/$(DESIGN_NAME)
 TOP_FINAL = build/top/final/$(DESIGN_NAME)
 
-$(HANDOFF).gds: $(TOP_FINAL).odb flow/top/gds.py $(KLAYOUT_TECH) $(CELL_GDS) $(TILE_GDS)
+$(HANDOFF).gds: $(TOP_FINAL).odb $(TOP_OUTPUT_STAMP) $(KLAYOUT_TECH) $(CELL_GDS) $(TILE_GDS)
 	mkdir -p $(dir $@)
 	$(KLAYOUT) -r flow/top/gds.py -rd design=$(DESIGN_NAME) -rd def_file=$(TOP_FINAL).def \
 	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 	  -rd cells="$(CELL_GDS)" -rd tile=$(TILE_MACRO) -rd tile_gds=$(TILE_GDS) \
 	  -rd empty="$(BANK_MACRO) $(STAGING_MACRO)" -rd out=$@ 2>&1 | tee $(LOGS)/handoff_gds.log
 
-$(HANDOFF).lef: $(TOP_FINAL).odb flow/top/abstract.tcl
+$(HANDOFF).lef: $(TOP_FINAL).odb $(TOP_OUTPUT_STAMP)
 	mkdir -p $(dir $@)
 	STAGE_INPUT=$< ABSTRACT_LEF=$@ $(PNR_SHELL) $(LOGS)/handoff_abstract.log flow/top/abstract.tcl
 
-$(HANDOFF)_%.lib: $(TOP_FINAL).odb flow/top/views.tcl $(SDC_DIR)/func.sdc $(TILE_TYPICAL_LIB)
+$(HANDOFF)_%.lib: $(TOP_FINAL).odb $(TOP_OUTPUT_STAMP) $(TILE_TYPICAL_LIB)
 	mkdir -p $(dir $@)
 	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_LIBRARY=$@ VIEW_SPEF=$(TOP_FINAL).spef \
 	  $(PNR_SHELL) $(LOGS)/handoff_views_$*.log flow/top/views.tcl
 
-$(HANDOFF)_%.sdc: $(SDC_DIR)/%.sdc
+$(HANDOFF)_%.sdc: $(TOP_OUTPUT_STAMP)
 	mkdir -p $(dir $@)
-	cp $< $@
+	cp $(SDC_DIR)/$*.sdc $@
 
 # the picture of the routed top, from its DEF
-$(HANDOFF).png: $(TOP_FINAL).odb flow/top/image.tcl
+$(HANDOFF).png: $(TOP_FINAL).odb $(TOP_OUTPUT_STAMP)
 	mkdir -p $(dir $@)
 	STAGE_INPUT=$(TOP_FINAL).def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log $(LOGS)/handoff_picture.log flow/top/image.tcl
 
 # the picture of the recovered top
-build/top/eco/$(DESIGN_NAME).png: build/top/eco/$(DESIGN_NAME).odb flow/top/image.tcl
+build/top/eco/$(DESIGN_NAME).png: build/top/eco/$(DESIGN_NAME).odb $(TOP_OUTPUT_STAMP)
 	STAGE_INPUT=build/top/eco/$(DESIGN_NAME).def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -log build/top/logs/eco_picture.log flow/top/image.tcl
 
@@ -94,11 +97,10 @@ flat-timing: flow/top/flat_timing.tcl $(TOP_FINAL).v $(TOP_FINAL).spef $(FLAT_TI
 # timing of the routed stages and of the recovered top on sign-off's
 # extraction, which the flow's own reports of those stages read differently
 ROUTED_STAGES = 10_route 11_hold 12_finish
-build/top/reports/%.rc.metrics: build/top/%.odb build/top/%.rc.spef flow/top/timing.tcl flow/top/setup.tcl
+build/top/reports/%.rc.metrics: build/top/%.odb build/top/%.rc.spef $(TOP_OUTPUT_STAMP)
 	STAGE_INPUT=build/top/$*.odb STAGE_SPEF=build/top/$*.rc.spef STAGE_OUTPUT=build/top/$* \
 	  $(PNR_SHELL) build/top/logs/timing_$*.log flow/top/timing.tcl
-build/top/eco/reports/$(DESIGN_NAME).rc.metrics: build/top/eco/$(DESIGN_NAME).odb $(ECO_VIEW_SPEF) \
-  flow/top/timing.tcl flow/top/setup.tcl
+build/top/eco/reports/$(DESIGN_NAME).rc.metrics: build/top/eco/$(DESIGN_NAME).odb $(ECO_VIEW_SPEF) $(TOP_OUTPUT_STAMP)
 	STAGE_INPUT=build/top/eco/$(DESIGN_NAME).odb STAGE_SPEF=$(ECO_VIEW_SPEF) STAGE_OUTPUT=build/top/eco/$(DESIGN_NAME) \
 	  REPORTS_DIR=build/top/eco/reports $(ECO_TIMING) $(PNR_SHELL) build/top/logs/timing_eco.log flow/top/timing.tcl
 .PHONY: routed-timing eco-routed-timing
@@ -119,7 +121,7 @@ eco-flat-timing: flow/top/flat_timing.tcl build/top/eco/$(DESIGN_NAME).v $(ECO_V
 	done; exit $$status
 
 # cells of the routed top and of the recovered top by the step that made them
-build/top/reports/cell_classes.txt: build/top/final/$(DESIGN_NAME).odb flow/top/cell_classes.tcl
+build/top/reports/cell_classes.txt: build/top/final/$(DESIGN_NAME).odb $(TOP_OUTPUT_STAMP)
 	STAGE_INPUT=$< CLASS_REPORT=$@ $(PNR_SHELL) build/top/logs/cell_classes.log flow/top/cell_classes.tcl
 .PHONY: cell-classes
 cell-classes: build/top/reports/cell_classes.txt
