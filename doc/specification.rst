@@ -29,7 +29,7 @@ Levels
    * - top
      - ``gridder``
      - 1
-     - 16,000
+     - 26,000
      - 64 ``fakeregfile_64x64``, 2 ``fakeram_256x64``, 8 tiles
    * - tile
      - ``gridder_tile``
@@ -44,6 +44,16 @@ each tile owns eight two-port ``fakeregfile_64x64`` banks, four lanes by two
 copies, each holding four columns by sixteen rows of 64-bit cells, 16,384
 bits a copy. The block then holds 66 SRAMs, and a tile moves 256 bits of bank
 data each way across its boundary every cycle.
+
+The top's planned 16,000 cells came before ``LANES`` was set. At
+``LANES = 4`` it synthesizes to 26,235 cells, of which 5,980 are flops: the
+staging writer and the dispatcher with their run lists, the register core
+with its counters and coefficient decoding, the output FIFO of 16 entries of
+a 128-bit beat with its flags, the drain chain's one stage a slot, the eight
+bank switches and the register stages on the long paths between the west
+block, the slots and the notch. The planned figure is therefore 26,000, from
+that synthesis. Nothing was added to the RTL or taken out of it to reach a
+count.
 
 Clocks and modes
 ----------------
@@ -331,12 +341,12 @@ tile clock pins, the 130 SRAM clock pins (two for each grid bank, one for
 each staging SRAM) and the top's flops. Each tile clock
 pin is driven early by the tile's own insertion delay, read from its timing
 view, so that the tile's port flops line up with the top's flops. The SRAM
-clock pins are hung on the register tree after it is built, about 50 ps ahead
-of the tile port flops, because the typical-only SRAM view asks 50 ps of hold
-at every corner and the paths into and out of the banks have setup to spare.
-Hold is repaired once more on the routed top, to 10 ps at both corners,
-because sign-off reads hold into the banks about 7 ps worse than the flow's
-own timing (``runs/top-13-hold-repair.rst``).
+clock pins are hung on the register tree after it is built, 90 ps ahead of
+the tile port flops at SS, because the typical-only SRAM view asks 50 ps of
+hold at every corner and the writes into the banks have setup to spare
+(``runs/top-16-cell-classes.rst``). Hold is repaired once more on the routed
+top, to 5 ps at both corners, on the parasitics that sign-off extracts
+(``runs/top-15-hold-correlation.rst``).
 
 Every clock gate is the wrapper ``gridder_clock_gate`` around an ASAP7 ICG
 cell, with its test enable on ``scan_en``. Synthesis infers further gates on
