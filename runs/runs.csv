@@ -41,3 +41,7 @@ top-15-hold-on-rc,top,c08eb66-dirty,12_finish,0.0,0.0,7.0,,0,6029.9,41502,"hold 
 top-16-sram-lead-90,top,c08eb66-dirty,12_finish,0.0,0.0,10.0,3,0,5908.1,39629,"SRAM clock lead 50 to 90 ps: hold buffers 3836 to 1888; flow setup +34.6, hold +10.0; sign-off --only slack,electrical setup +31.0, hold +10.0"
 top-17-no-crosstalk-buffers,top,a39a08f-dirty,12_finish,0.0,0.0,10.7,5,0,4847.9,30972,"router's crosstalk buffering off from global placement: cells 39629 to 30972; flow setup +45.6, hold +10.7; sign-off --only slack,electrical setup +48.8, hold +10.7"
 top-17-eco,top,a39a08f-dirty,eco,0.0,0.0,12.2,,0,,30972,"leakage recovery on run 17: RVT 90.1 to 93.5%, SLVT 3.7 to 1.8%, cell leakage at SS 182.4 to 139.5 uW; flow setup +16.0, hold +12.2 on sign-off's extraction"
+make-signoff-tile,tile,8e904b1,final,0.0,0.0,13.1,,0,4260.6,27863,"make signoff from a fresh clone: gridder_tile SIGNOFF PASS, 26 checks; setup +30.2, hold +13.1, 9.91 mW, drop 0.322%"
+make-signoff-tile-eco,tile,8e904b1,eco,0.0,0.0,12.4,,0,4260.6,27863,"make signoff: gridder_tile_eco SIGNOFF PASS, 27 checks; setup +18.7, hold +12.4, 9.71 mW"
+make-signoff-top,top,8e904b1,final,0.0,0.0,10.7,5,0,4847.9,30972,"make signoff: gridder SIGNOFF PASS, 28 checks; setup +48.8, hold +10.7, 273.8 mW, drop 1.044% VDD / 1.016% VSS"
+make-signoff-top-eco,top,8e904b1,eco,0.0,0.0,12.2,,0,4847.9,30972,"make signoff: gridder_eco SIGNOFF PASS, 29 checks; setup +16.0, hold +12.2, 272.2 mW; own checks pass except flat timing of the recovered top at SS, -8.2 ps on scan_out[3] in func"

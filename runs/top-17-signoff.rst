@@ -1,0 +1,105 @@
+Top run 17: make signoff from a fresh clone
+===========================================
+
+``make signoff`` ran once on a fresh clone of commit ``8e904b1``, with
+``build/`` a link to the cache under ``/var/cache``, so the layouts of runs
+17 and the recovery came back from the cache and the build steps took
+seconds. The four configurations ran one at a time at ``-j 6`` with
+``--record``, then the own checks. The run took 3 h 7 min.
+
+.. code-block:: text
+
+   pass  build-tile (2 s)
+   pass  build-top (5 s)
+   pass  handoff (8 s)
+   pass  gridder_tile (1832 s)
+   pass  gridder_tile_eco (1515 s)
+   pass  gridder (3535 s)
+   pass  gridder_eco (4002 s)
+   FAIL  flat-timing (31 s)
+   pass  static-drop (17 s)
+   pass  scan-tile (2 s)
+   pass  scan-top (10 s)
+   pass  reset (0 s)
+   pass  vt-tile (6 s)
+   pass  vt-top (19 s)
+   signoff: FAILED
+
+All four configurations gave SIGNOFF PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Checks
+     - Setup at SS
+     - Hold at FF
+     - Power
+     - Drop VDD / VSS
+   * - ``gridder_tile``
+     - 26 passed
+     - +30.2 ps
+     - +13.1 ps
+     - 9.91 mW
+     - 0.279% / 0.322%
+   * - ``gridder_tile_eco``
+     - 27 passed
+     - +18.7 ps
+     - +12.4 ps
+     - 9.71 mW
+     - 0.279% / 0.321%
+   * - ``gridder``
+     - 28 passed
+     - +48.8 ps
+     - +10.7 ps
+     - 273.8 mW
+     - 1.044% / 1.016%
+   * - ``gridder_eco``
+     - 29 passed
+     - +16.0 ps
+     - +12.2 ps
+     - 272.2 mW
+     - 1.043% / 1.015%
+
+``lock`` was N/A in the clone, which has no locked limits beside it, and
+``signoff lock`` passed in the working tree. DRC ran on 292 of the top's
+1,456 windows, the deck's own sample. LVS on ASAP7 traces the GDS's metal
+and vias to the cells' pins and extracts no device. The flow's figures on
+sign-off's extraction (``reports/*.rc.*``) equalled sign-off's: +16.0 and
++12.2 ps on the recovered top.
+
+The project's static drop analysis of the recovered top gave 1.12% on VDD
+and 0.99% on VSS at its own estimate of the power, against sign-off's
+1.043% and 1.015%.
+
+The miss
+--------
+
+Flat timing of the recovered top with the recovered tile in its eight
+instances failed at SS:
+
+.. code-block:: text
+
+   setup_ps -8.2
+   flat timing at slow: FAIL (setup_ps)
+
+   Startpoint: u_bank3.zero_lanes_q[3]$_DFF_P_ (clk_core)
+   Endpoint: scan_out[3] (output port clocked by clk_core)
+     452.1   clock network delay (propagated)
+     ... load_slew4920, rebuffer4088, rebuffer4089, rebuffer6180, output4834
+    1170.0   data arrival time
+     385.2   clock network delay of the reference, u_tile6/... product_high[11]
+    -100.0   output external delay
+      -8.2   slack (VIOLATED)
+
+The path is the last flop of chain 3 to its output, timed in ``func`` with a
+100 ps output budget. The budget counts from the mean clock arrival at the
+registers. Flat timing sees the tiles' 32,000 flops too, so the mean falls on
+a tile flop at 385.2 ps, where sign-off of the top, which sees the tiles as
+macros, takes a top flop at about 436 ps. Output budgets are therefore about
+50 ps tighter in flat timing. The recovery, which judges swaps on the top's
+own figures, swapped the path's repeaters to RVT and left it with about
++43 ps there. Flat timing of the same top before recovery passed, at +24.1 ps
+setup and +10.7 ps hold.
+
+The hold at FF, +12.2 ps, passed in flat timing too.
