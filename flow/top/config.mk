@@ -134,13 +134,16 @@ export TILE_TYPICAL_LIB TYPICAL_LIB_FILES
 # leakage recovery on the finished top, in rounds at falling setup slack
 # (ps), timed with the tile's views after its own recovery. A swap must
 # leave ECO_SETUP_MARGIN of setup and ECO_HOLD_MARGIN of hold, or the lesser
-# slack that the top had before.
+# slack that the top had before. The setup margin is large because the top's
+# own timing counts the port budgets from the top's flops, about 50 ps later
+# than flat timing does with the tiles' flops seen, and a recovery to 15 ps
+# left scan_out[3] 8.2 ps short in flat timing.
 ECO_TILE            = build/tile/eco
 ECO_TILE_LIBS       = $(foreach corner,slow fast typical,$(ECO_TILE)/views/$(TILE_MACRO)_$(corner).lib)
 ECO_SOURCE          = flow/top/setup.tcl
 ECO_OPEN            = open_top_stage
 ECO_SLACK_STEPS     = 300 150 80 50 35 25 20
-ECO_SETUP_MARGIN    = 15
+ECO_SETUP_MARGIN    = 60
 ECO_HOLD_MARGIN     = 10
 ECO_SLVT_MAX_PCT    = 32
 ECO_RVT_MIN_PCT     = 35
