@@ -190,12 +190,12 @@ Threshold mix
      - 254.8 uW
    * - top
      - 30,972
-     - 28,959 (93.5%)
-     - 1,447 (4.7%)
-     - 566 (1.8%)
-     - 139.5 uW
+     - 28,721 (92.7%)
+     - 1,619 (5.2%)
+     - 632 (2.0%)
+     - 144.6 uW
 
-The counts are of the recovered databases of commit ``8e904b1``
+The counts are of the recovered databases of commit ``cececdc``
 (``make handoff``, ``gridder_tile.vt_counts.txt`` and
 ``gridder.vt_counts.txt``). The top's count leaves out its eight tiles, so
 the whole macro holds 253,876 cells, 77.8% of them RVT and 6.8% SLVT. The

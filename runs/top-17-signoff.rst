@@ -103,3 +103,41 @@ own figures, swapped the path's repeaters to RVT and left it with about
 setup and +10.7 ps hold.
 
 The hold at FF, +12.2 ps, passed in flat timing too.
+
+Fix
+---
+
+The recovery keeps ``ECO_SETUP_MARGIN`` of setup on the top's own timing, or
+the top's worst slack before recovery where that is less. The margin went
+from 15 to 60 ps, so the limit became the top's own +45.6 ps, which covers
+the 50 ps by which flat timing counts port budgets earlier, less the port
+paths' own spare slack. Commit ``cececdc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Recovered top
+     - RVT
+     - SLVT
+     - Cell leakage at SS
+     - Flow setup at SS
+     - Flat setup at SS
+     - Flat hold at FF
+   * - ``8e904b1``, margin 15 ps
+     - 93.5%
+     - 1.8%
+     - 139.5 uW
+     - +16.0 ps
+     - -8.2 ps
+     - +12.2 ps
+   * - ``cececdc``, margin 60 ps (limit 45.6 ps)
+     - 92.7%
+     - 2.0%
+     - 144.6 uW
+     - +45.6 ps
+     - +15.2 ps
+     - +12.2 ps
+
+The recovered top's whole sign-off was then run again on a fresh clone of
+``cececdc`` with ``--record`` (below). The other three configurations were
+not run again, since their inputs did not change.
