@@ -42,8 +42,8 @@ gridder_eco,exceptions,22
 gridder_eco,hold_slack_ns,0.0122
 gridder_eco,max_delays_ns,0.889
 gridder_eco,period_ns,0.889
-gridder_eco,power_mw,272.16
-gridder_eco,setup_slack_ns,0.015994
+gridder_eco,power_mw,272.162
+gridder_eco,setup_slack_ns,0.046726
 gridder_eco,synth_cells,26235
 gridder_eco,timed_endpoints,48677
 gridder_eco,wire_length_um,688377

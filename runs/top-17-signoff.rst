@@ -141,3 +141,14 @@ paths' own spare slack. Commit ``cececdc``:
 The recovered top's whole sign-off was then run again on a fresh clone of
 ``cececdc`` with ``--record`` (below). The other three configurations were
 not run again, since their inputs did not change.
+
+.. code-block:: text
+
+   SIGNOFF PASS gridder_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+On ``cececdc`` the recovered top gave setup +46.7 ps at SS, hold +12.2 ps at
+FF, 272.2 mW and a drop of 1.043% on VDD and 1.015% on VSS. The own checks of
+that layout were run by hand, not through ``make signoff``: flat timing
++15.2 ps and +12.2 ps, the scan shift through the 9 top chains and the tile's
+4 chains, and the static drop (1.12% VDD, 0.99% VSS) passed. The Vt mix
+passed in ``make handoff``.
