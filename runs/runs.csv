@@ -46,3 +46,7 @@ make-signoff-tile-eco,tile,8e904b1,eco,0.0,0.0,12.4,,0,4260.6,27863,"make signof
 make-signoff-top,top,8e904b1,final,0.0,0.0,10.7,5,0,4847.9,30972,"make signoff: gridder SIGNOFF PASS, 28 checks; setup +48.8, hold +10.7, 273.8 mW, drop 1.044% VDD / 1.016% VSS"
 make-signoff-top-eco,top,8e904b1,eco,0.0,0.0,12.2,,0,4847.9,30972,"make signoff: gridder_eco SIGNOFF PASS, 29 checks; setup +16.0, hold +12.2, 272.2 mW; own checks pass except flat timing of the recovered top at SS, -8.2 ps on scan_out[3] in func"
 make-signoff-top-eco-2,top,cececdc,eco,0.0,0.0,12.2,,0,4847.9,30972,"recovery to the top's own 45.6 ps: gridder_eco SIGNOFF PASS, 29 checks, setup +46.7, hold +12.2, 272.2 mW; flat timing +15.2 / +12.2; RVT 92.7%, SLVT 2.0%"
+make-signoff-2-tile,tile,03eb974,final,0.0,0.0,13.1,,0,4260.6,27863,"make signoff whole from a fresh clone: gridder_tile SIGNOFF PASS, 26 checks; setup +30.2, hold +13.1, 9.91 mW, drop 0.322%"
+make-signoff-2-tile-eco,tile,03eb974,eco,0.0,0.0,12.4,,0,4260.6,27863,"make signoff: gridder_tile_eco SIGNOFF PASS, 27 checks; setup +18.7, hold +12.4, 9.71 mW, drop 0.321%"
+make-signoff-2-top,top,03eb974,final,0.0,0.0,10.7,5,0,4847.9,30972,"make signoff: gridder SIGNOFF PASS, 28 checks; setup +48.8, hold +10.7, 273.8 mW, drop 1.044%"
+make-signoff-2-top-eco,top,03eb974,eco,0.0,0.0,12.2,,0,4847.9,30972,"make signoff: gridder_eco SIGNOFF PASS, 29 checks; setup +46.7, hold +12.2, 272.2 mW, drop 1.043%; own checks all pass: flat +15.2 / +12.2, drop 1.12% / 0.99%, scan, reset, Vt; all 14 steps passed"
