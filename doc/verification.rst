@@ -542,3 +542,45 @@ of the mutant figure and not of the bench.
        ``TILE_IDLE[6]`` for one cycle a few edges into the bank clear, where
        the real RTL too reads ``TILE_IDLE`` clear while its status path
        refills after the reset
+
+The tile's own sign-off run draws its mutants in the tile's RTL and judges
+them with the same bench, which reaches the tile only through the top. It
+catches 28 of 30 over all modules and all 20 in control logic. Each of the
+two survivors was applied by hand to a copy of the RTL, in every tile, and
+the twelve bench runs passed with each (``tb/run_bench.sh`` with ``RTL`` and
+``OUT`` set, on the release commit ``edb6f83``). The reasons below were read
+from the RTL; neither was proved by a tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 64
+
+   * - Mutant
+     - Change
+     - Why the ports cannot show it
+   * - 3
+     - The clock gate of coefficient 4 of tap 3 opens when ``write`` is low
+       and the held address is 28, in place of when it is high
+     - The tile's configuration address and data registers change only with
+       a transfer (``cfg_valid``), and ``config_valid`` is high for one
+       cycle. With the mutant the register loads the same held data one
+       ``clk_core`` cycle after the transfer, and again every cycle while
+       the address stays 28. It would miss the load only if the next
+       transfer came in the very next cycle, but transfers come from the
+       register core, one per register access, and its access cycle
+       (waiting for the request, performing, responding, waiting for the
+       release) puts at least four ``clk_core`` cycles between two of them,
+       and in practice a whole handshake with the 100 MHz register clock. What remains is a coefficient that takes
+       effect one cycle later. :doc:`interface` lets the host write
+       coefficients only while the tile is idle, and a visibility takes
+       far more than one cycle from the port to the tile's weights, so no
+       weight can use the old value
+   * - 18
+     - Bit 3 of lane 3's low partial product of the imaginary part, stuck
+       at 0
+     - The low partial product is added at bits 0 to 31 of a 48-bit sum whose
+       other terms, the high partial product shifted by 16 and the rounding
+       constant at bit 23, are 0 in bits 0 to 15. No carry can start below
+       bit 16, so bit 3 reaches only bit 3 of the sum, and the lane keeps
+       bits 47 to 24. The mutant is equivalent, which the sign-off command's
+       own proof did not settle

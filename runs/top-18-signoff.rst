@@ -145,10 +145,18 @@ Own checks
    vt: gridder_tile R 75.7%, L 16.9%, SL 7.5%, leakage at SS 254.76 uW
    vt: gridder R 92.7%, L 5.2%, SL 2.0%, leakage at SS 144.60 uW
 
-The scan lines are of the recovered netlists, the tile first. Flat timing
-warns in each session of 24 nets of the tiles with several entries in the
-parasitics, which the reader sums, as in run 10. They were not
-looked into for this run.
+The scan lines are of the recovered netlists, the tile first.
+
+Flat timing warns in each session of 24 nets with several entries in the
+parasitics, which the reader sums, as in run 10. Read after this run: they
+are three nets of each of the eight tiles, and each is a top-level net that
+joins two ports of the same tile. The top links the tile's four scan chains
+into one, so ``scan_out[k]`` of a tile drives its own ``scan_in[k+1]``
+(``_06641_`` to ``_06643_`` for ``u_tile0`` in ``build/top/eco/gridder.v``).
+The tile's parasitics hold one entry for each of the two ports, and both
+fall on the one flat net, so summing them counts the wire inside the tile on
+both sides, which is right. These nets carry scan data only, which the
+functional mode that flat timing applies holds off with ``scan_en`` at 0.
 
 The whole of ``make signoff`` has now passed on one commit, so the closure
 is met: every configuration gives SIGNOFF PASS and every own check passes.
