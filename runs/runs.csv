@@ -50,3 +50,5 @@ make-signoff-2-tile,tile,03eb974,final,0.0,0.0,13.1,,0,4260.6,27863,"make signof
 make-signoff-2-tile-eco,tile,03eb974,eco,0.0,0.0,12.4,,0,4260.6,27863,"make signoff: gridder_tile_eco SIGNOFF PASS, 27 checks; setup +18.7, hold +12.4, 9.71 mW, drop 0.321%"
 make-signoff-2-top,top,03eb974,final,0.0,0.0,10.7,5,0,4847.9,30972,"make signoff: gridder SIGNOFF PASS, 28 checks; setup +48.8, hold +10.7, 273.8 mW, drop 1.044%"
 make-signoff-2-top-eco,top,03eb974,eco,0.0,0.0,12.2,,0,4847.9,30972,"make signoff: gridder_eco SIGNOFF PASS, 29 checks; setup +46.7, hold +12.2, 272.2 mW, drop 1.043%; own checks all pass: flat +15.2 / +12.2, drop 1.12% / 0.99%, scan, reset, Vt; all 14 steps passed"
+release-tile-eco,tile,edb6f83,eco,0.0,0.0,12.4,,0,4260.6,27863,"signoff run --release gridder_tile_eco: SIGNOFF PASS, 29 checks, lock and record pass; setup +18.7, hold +12.4, 9.71 mW"
+release-top-eco,top,edb6f83,eco,0.0,0.0,12.2,,0,4847.9,30972,"signoff run --release gridder_eco: SIGNOFF PASS, 31 checks, lock and record pass; setup +46.7, hold +12.2, 272.2 mW, drop 1.043%"

@@ -1,0 +1,195 @@
+Release 1.0
+===========
+
+Release 1.0 of the gridder hard macro is the recovered design, after the
+leakage recovery of both levels. Its figures and views come from commit
+``edb6f83``, on which both release runs ran. The design inputs (RTL,
+constraints, flow scripts and settings) are those of commit ``cececdc``; the
+commits after it change records and documents only. The tag ``v1.0`` marks
+the commit that adds this document.
+
+Verdicts
+--------
+
+``signoff run --release`` applies the release bars, under which no item may
+be open. It ran in the working tree of ``edb6f83``, with the locked limits
+beside it, one configuration at a time at ``-j 12``, on
+2026-12-24 and 25: the recovered tile from 23:37 to 23:55 UTC, into
+``build/signoff/tile-eco`` (the folder whose report the top's ``levels``
+check reads), then the recovered top from 23:55 to 00:33 UTC, into
+``build/signoff/release-top-eco``. Both read the layouts that ``make
+signoff`` had used, from the cache. The tree was that commit throughout,
+except that in the first minutes of the tile's run two record files
+(``README.rst`` and ``runs/top-18-signoff.rst``), which no check reads, were
+edited and then restored.
+
+.. code-block:: text
+
+   SIGNOFF PASS gridder_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gridder_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+In both, ``lock`` passed against the locked limits and ``record`` found every
+main figure within 2% of ``runs/signoff.csv`` (25 and 26 figures), and the
+report lists no check as not run. The recovered top read the GDS whose
+SHA-256 begins ``9877ba84``, the file of the manifest below.
+
+``make signoff`` ran whole from a fresh clone of ``03eb974``, whose design
+inputs are those of this release, in 2 h 5 min (``runs/top-18-signoff.rst``):
+
+.. code-block:: text
+
+   pass  build-tile (1 s)
+   pass  build-top (10 s)
+   pass  handoff (13 s)
+   pass  gridder_tile (1317 s)
+   pass  gridder_tile_eco (1106 s)
+   pass  gridder (2469 s)
+   pass  gridder_eco (2514 s)
+   pass  flat-timing (28 s)
+   pass  static-drop (16 s)
+   pass  scan-tile (2 s)
+   pass  scan-top (6 s)
+   pass  reset (0 s)
+   pass  vt-tile (5 s)
+   pass  vt-top (14 s)
+   signoff: all 14 steps passed
+
+The design is signed off: each configuration gave SIGNOFF PASS and each of
+the project's own checks passed, in the runs above.
+
+Figures
+-------
+
+From the release runs on ``edb6f83``; flat timing, the Vt mix and the cell
+leakage from ``make signoff`` on ``03eb974``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Tile after recovery
+     - Top after recovery
+   * - Setup slack at SS, 5% OCV
+     - not negative at 889 ps
+     - +18.7 ps
+     - +46.7 ps
+   * - Hold slack at FF and SS
+     - not negative
+     - +12.4 ps
+     - +12.2 ps
+   * - Flat timing, both levels together
+     - not negative
+     - -
+     - setup +15.2 ps at SS, hold +12.2 ps at FF
+   * - Power at TT, sign-off's workload
+     - none set
+     - 9.71 mW
+     - 272.2 mW, estimate
+   * - Static drop, VDD / VSS
+     - 0.5% tile, 1.5% top
+     - 0.321%, worse rail
+     - 1.043%, worse rail; own analysis 1.12% / 0.99%
+   * - Vt mix, SLVT / RVT
+     - at most 32% / at least 35%
+     - 7.5% / 75.7%
+     - 2.0% / 92.7%
+   * - Cell leakage at SS
+     - none set
+     - 254.76 uW
+     - 144.60 uW
+   * - Cells
+     - ``cells`` of 54,000 and 32,000, of which synthesis may hold 1.5 times
+     - 24,621 synthesized, 27,863 placed
+     - 26,235 synthesized, 30,972 placed
+   * - Outline
+     - 7,192.1 um2 and 143,965 um2
+     - 59.994 x 119.88 um
+     - 556.58 x 258.66 um, notch 222.64 x 116.37 um
+   * - Throughput on the sign-off bench
+     - at least 562 M visibilities/s
+     - 562.43 M visibilities/s (the top's bench)
+     - 562.43 M visibilities/s
+   * - Mutants caught, all and control
+     - 85% and 70%
+     - 93.3% and 100%
+     - 93.3% and 95%
+   * - Coverage, lines and branches
+     - 90%
+     - 100% and 100%
+     - 99.7% and 99.7%
+
+Hand-off
+--------
+
+``make handoff`` gathers the views of the recovered design into
+``build/handoff/`` with a ``MANIFEST`` of sizes and SHA-256 sums.
+:doc:`integration` says where each view comes from. The manifest of this
+release:
+
+.. code-block:: text
+
+      192232306  9877ba846721e80e542f8c8503ce9b78647f6971f220628e75fb6f7aedd8b1fc  gridder.gds
+          73772  d546af396721e7aeb98708c3e0f65c6fe3e48a250576e887a30f69f8fd1e5854  gridder.lef
+        1114212  bf3863ec0bccd843495a7bc5a149f9f5a9efd86dff6998a628bf5bac1f20ca82  gridder.png
+      113879329  a9e2d299727693165a4baac59849623554ffe48839762901a3cc8dda9d530be9  gridder.spef
+        7774902  4e406dae92aab76da17f302647f9184ca7e58e1473ffeeec9ecf99d2e987af14  gridder.v
+             98  eff60a17e265f064ff1a80b3f30455a7d5b265663df4bb6de3a1684d60efa0bc  gridder.vt_counts.txt
+         773117  e6508dced4454e023aacd69aa62b53c033138abe69d39925288d1583bca05c4f  gridder_fast.lib
+           5698  98fed0206418e6c0e5d5434510bc361db191920be8722f25c48ecca6e04b3cb4  gridder_func.sdc
+           4570  aaa52e0e52c0c78639537ee1a08eb39045db5ee062623f623c7f61eb6ce798f2  gridder_shift.sdc
+         766914  d3d5f4cb87becdb18b3acb4fd50e2a2c77a8e8412b172b9fd00f29162edd7af4  gridder_slow.lib
+         113017  a450cedc5e6d0186fbfef765a7d9bdc518ed9ea4ae1ea25c3eb5e79dbd349a7f  gridder_tile.lef
+       42251001  eb39ab8d25ffc209cac2e1aad2def3e1dc51ecb86c9ff7c8ad859055368a8cc7  gridder_tile.spef
+        3319745  e3b6e1959215a952d555006d4f9ccce5b7b05fd6dea1aace3bf4b8d9a379149c  gridder_tile.v
+            100  65feee3b6e309607b26e7bb088e1de1b86d60d14296374e49e15438f0a6c0e02  gridder_tile.vt_counts.txt
+        1938728  a1a21b4577d138b7596ac7ac0acd5b3a3729e518dd6ab8ba91e19face6726a5e  gridder_tile_fast.lib
+           3061  7d5a959e4bd6b4961e93dbc0211296a1c1f38195965590c7ad22d633e038593a  gridder_tile_func.sdc
+            944  875afb87cb2efad871547449f17cbd0ca11fcdc0775c2144c8d9152315709450  gridder_tile_shift.sdc
+        1786392  4688e48add76163c4b95398fb93c7ce26355b65bb613e0490eda223f116a5606  gridder_tile_slow.lib
+        1849486  d19926b0aa5469c5dfb742d05c83b96bebbaf86af101aa982c9231ed381ef974  gridder_tile_typical.lib
+         777157  468312852e2a33c0eac7dd7ce25dfa0741190d6d10d6b5cd32717d4f445d9861  gridder_typical.lib
+
+Open
+----
+
+``signoff/pending`` is empty: no item of the sign-off command is open. These
+weaknesses are known and stand in this release:
+
+- Power and drop at both levels rest on the SRAMs' typical views and on
+  ``power.macro_mw`` for their own power, so they are estimates. Timing
+  through the SRAMs at SS and FF is their typical view derated by 10%.
+- The tile was built with the router's buffering against crosstalk, which
+  the top leaves out (``runs/top-16-cell-classes.rst``). It was not rebuilt
+  without it, so the tile may hold buffers that no limit asks for.
+- The recovery reads its constraints before its parasitics. Its figures
+  agreed with sign-off's, and the order was left as it is.
+- The flow's port-path setup of the top differs from sign-off's by about
+  3.6 ps, from the register that each takes as the reference of the port
+  budgets (``runs/top-15-hold-correlation.rst``).
+- Flat timing counts the port budgets from the mean clock arrival over the
+  tiles' flops too, about 50 ps earlier than the top alone
+  (``runs/top-17-signoff.rst``). The top's recovery keeps 45.6 ps of setup
+  to cover it.
+- Synthesis warns of an index of the output FIFO that can leave its
+  range. The index is not reachable out of range, and the warning stands.
+- Mutants survive the sign-off bench: 8, 29 and 109 of the top's default
+  draw and 3 and 18 of the tile's. :doc:`verification` says why the ports
+  cannot show them; each was applied to a copy of the RTL and passed the
+  twelve bench runs. Mutant 18 is equivalent by reading the RTL, which no
+  tool proved.
+
+Not run
+-------
+
+- DRC on every window: the deck checks a sample, 292 of the top's 1,456
+  windows of 10 um and 36 of the tile's 72, drawn by the default seed.
+- LVS at device level: the kit has no LVS deck, so sign-off traces the GDS's
+  metal and vias to the cells' pins and extracts no device. The SRAMs and,
+  at the top, the tiles are taken as their LEF pins.
+- Antenna rules: the kit has none.
+- Timing at SS and FF through an SRAM model of that corner, since none
+  exists.
+- Pattern generation for scan: the scan benches shift a pattern through
+  every chain, and no stuck-at coverage was computed.
+- Nothing has been made in silicon.
