@@ -65,5 +65,8 @@ if faults:
         print(f"gds: {fault}")
     sys.exit(1)
 
-result.write(out)
+# no write time in the stream, so that a rebuild gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(out, options)
 print(f"gds: wrote {out}")

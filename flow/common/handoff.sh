@@ -19,9 +19,13 @@ done
 cp $tile/gridder_tile.v "$out/gridder_tile.v"
 cat $tile/gridder_tile.v $top/gridder.v > "$out/gridder.v"
 
-# parasitics of the one extraction model, which serves every corner
-cp $top/gridder.rc.spef "$out/gridder.spef"
-cp $tile/gridder_tile.rc.spef "$out/gridder_tile.spef"
+# parasitics of the one extraction model, which serves every corner. The
+# extractor stamps its run time into the header, so the hand-off's copies
+# carry a fixed time instead (SOURCE_DATE_EPOCH, by default the epoch), and
+# a rebuild repeats them.
+stamp=$(TZ=UTC date -d "@${SOURCE_DATE_EPOCH:-0}" '+%H:%M:%S %A %B %d, %Y')
+sed "1,10s/^\*DATE .*/*DATE \"$stamp\"/" $top/gridder.rc.spef > "$out/gridder.spef"
+sed "1,10s/^\*DATE .*/*DATE \"$stamp\"/" $tile/gridder_tile.rc.spef > "$out/gridder_tile.spef"
 
 # constraints of each level and mode
 for mode in func shift; do

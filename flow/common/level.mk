@@ -202,3 +202,12 @@ $(ECO).vt_counts.txt: $(ECO).odb $(SCRIPTS)
 
 .PHONY: vt-counts
 vt-counts: $(ECO).vt_counts.txt
+
+# cells of the finished and of the recovered block by the step that made them
+$(REPORTS)/cell_classes.txt: $(FINAL).odb $(SCRIPTS)
+	STAGE_INPUT=$< CLASS_REPORT=$@ $(PNR_SHELL) $(LOGS)/cell_classes.log flow/common/cell_classes.tcl
+$(BUILD)/eco/reports/cell_classes.txt: $(ECO).odb $(SCRIPTS)
+	STAGE_INPUT=$< CLASS_REPORT=$@ $(PNR_SHELL) $(LOGS)/eco_cell_classes.log flow/common/cell_classes.tcl
+
+.PHONY: cell-classes
+cell-classes: $(REPORTS)/cell_classes.txt $(BUILD)/eco/reports/cell_classes.txt

@@ -104,7 +104,7 @@ proc centre_of {insts} {
 # way. The head is a large buffer where the way is long. Each call builds the
 # branch anew and returns the mean error of the SRAM pins against the target.
 proc build_branch {name gates target net count} {
-  global branch_chain
+  global branch_chain branch_builds
   set block [ord::get_db_block]
   set old_nets {}
   if {[info exists branch_chain($name)]} {
@@ -117,13 +117,14 @@ proc build_branch {name gates target net count} {
     }
   }
   set branch_chain($name) {}
+  incr branch_builds($name)
   lassign [centre_of [lmap entry $gates {lindex $entry 0}]] x y
   set driver [$net getFirstOutput]
   lassign [inst_centre [$driver getInst]] head_x head_y
   set way [microns [expr {abs($x - $head_x) + abs($y - $head_y)}]]
   set head_cell [expr {$way > [setting SRAM_CLOCK_LONG_WAY] ? [setting SRAM_CLOCK_BUFFER] : [setting SRAM_CLOCK_HEAD]}]
   for {set k 0} {$k <= $count} {incr k} {
-    set tag [clock clicks]
+    set tag b$branch_builds($name)
     set master [[ord::get_db] findMaster [expr {$k ? [setting SRAM_CLOCK_BUFFER] : $head_cell}]]
     set buffer [odb::dbInst_create $block $master ${name}_${tag}_$k]
     $buffer setLocation [expr {round($head_x + ($x - $head_x) * $k / double($count))}] \

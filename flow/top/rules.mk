@@ -119,9 +119,3 @@ eco-flat-timing: flow/top/flat_timing.tcl build/top/eco/$(DESIGN_NAME).v $(ECO_V
 	  FLAT_TILE_NETLIST=$(ECO_FLAT_TILE).v FLAT_TILE_SPEF=$(ECO_FLAT_TILE).spef \
 	  $(PNR_SHELL) $(ECO_FLAT_BUILD)/$$corner.log flow/top/flat_timing.tcl || status=1; \
 	done; exit $$status
-
-# cells of the routed top and of the recovered top by the step that made them
-build/top/reports/cell_classes.txt: build/top/final/$(DESIGN_NAME).odb $(TOP_OUTPUT_STAMP)
-	STAGE_INPUT=$< CLASS_REPORT=$@ $(PNR_SHELL) build/top/logs/cell_classes.log flow/top/cell_classes.tcl
-.PHONY: cell-classes
-cell-classes: build/top/reports/cell_classes.txt

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 
-# cells of the routed top by the step that made them, from instance names
+# cells of a block by the step that made them, from instance names
 # and masters; taps, fill and macros are left out, as in the stage figures
 read_db [setting STAGE_INPUT]
 set order {flops logic clock_gates clock_buffers port_buffers repeaters restructured hold_buffers scan_buffers ties}
