@@ -33,8 +33,8 @@ scan_SCRIPTS  = flow/common/scan.tcl
 
 # placement
 PLACE_DENSITY   = 0.66
-global_SETTINGS = PLACE_DENSITY SCAN_CHAINS
-global_SCRIPTS  = flow/common/scan.tcl
+global_SETTINGS = PLACE_DENSITY SCAN_CHAINS TOOL_HOOKS
+global_SCRIPTS  = flow/common/scan.tcl $(wildcard $(TOOL_HOOKS)/tile_global.tcl)
 detail_SETTINGS =
 detail_SCRIPTS  = flow/common/scan.tcl
 

@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 
 open_stage
+set hook [file join [setting TOOL_HOOKS] tile_global.tcl]
+if {[file exists $hook]} {
+  source $hook
+}
 
 # a first placement gives the flops their places for the chains
 global_placement -timing_driven -density [setting PLACE_DENSITY]
