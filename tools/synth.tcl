@@ -34,11 +34,17 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-set_clock_gating -cells [setting CLOCK_GATE_CELL]
+# registers that share an enable go behind one gate up to CLOCK_GATE_MAX_BITS,
+# where the gate's drive alone would split them into groups of six
+set gating [list -cells [setting CLOCK_GATE_CELL]]
+if {[setting CLOCK_GATE_MAX_BITS] ne ""} {
+  lappend gating -max_bits [setting CLOCK_GATE_MAX_BITS]
+}
+set_clock_gating {*}$gating
 
 read_sdc -read_dir /opt/signoff -read_dir [file dirname [setting SDC_FILE]] [setting SDC_FILE]
 
-synthesize -stages $results/1_synth.stages
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $results/1_synth.stages
 write_hints $results/1_synth.stages
 
 report_results > $reports/synth_results.txt
