@@ -194,13 +194,30 @@ proc scan_stitch {chains file} {
     set half [expr {[llength $strip] / 2}]
     set order {}
     foreach side [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]] direction {-increasing -decreasing} {
+      # Within a band the flops of one clock net follow each other, in the
+      # order of their mean x, so that a chain crosses from one gated branch
+      # to another as seldom as it can. Neighbours on different branches see
+      # the skew between them as hold on the scan input.
+      set sums [dict create]
+      set sizes [dict create]
+      foreach flop $side {
+        lassign $flop inst x y
+        set group "[expr {$y / $band}] [[[$inst findITerm CLK] getNet] getName]"
+        dict incr sums $group $x
+        dict incr sizes $group
+      }
       set keyed {}
       foreach flop $side {
         lassign $flop inst x y
         set level [expr {$y / $band}]
-        lappend keyed [list $inst $level [expr {$level % 2 ? -$x : $x}]]
+        set group "$level [[[$inst findITerm CLK] getNet] getName]"
+        set sign [expr {$level % 2 ? -1 : 1}]
+        set mean [expr {[dict get $sums $group] / [dict get $sizes $group]}]
+        lappend keyed [list $inst $level [expr {$sign * $mean}] [expr {$sign * $x}]]
       }
-      foreach flop [lsort -integer $direction -index 1 [lsort -integer $direction -index 2 $keyed]] {
+      set keyed [lsort -integer $direction -index 3 $keyed]
+      set keyed [lsort -integer $direction -index 2 $keyed]
+      foreach flop [lsort -integer $direction -index 1 $keyed] {
         lappend order [lindex $flop 0]
       }
     }

@@ -264,3 +264,13 @@ proc check_supplies {{cells_legal 1}} {
     }
   }
 }
+
+# Hold repair may take the library's hold buffers, which the platform keeps
+# from every other use. One of them holds a port or scan path where two or
+# three of the smallest plain buffers did.
+proc repair_hold {margin args} {
+  set cells [setting HOLD_BUFFER_CELLS]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use $cells
+}

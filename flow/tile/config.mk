@@ -6,7 +6,14 @@ SDC_DIR            = constraints/tile
 SDC_MODES          = func shift
 SDC_FILE           = $(SDC_DIR)/func.sdc
 SYNTH_SLVT_MAX_PCT = 32
-synth_SETTINGS     = SYNTH_SLVT_MAX_PCT
+SYNTH_EFFORT       = high
+synth_SETTINGS     = SYNTH_SLVT_MAX_PCT SYNTH_EFFORT CLOCK_GATE_MAX_BITS
+
+# clock gates. The registers of one enable number about forty; the gate's
+# drive alone would split them into gates of six, each of which costs clock
+# power at every edge. In the workload no gate is open more than 47% of
+# cycles, so every group keeps its gate.
+CLOCK_GATE_MAX_BITS = 32
 
 # floorplan
 CORE_UTILIZATION     = 58
@@ -38,21 +45,23 @@ global_SCRIPTS  = flow/common/scan.tcl $(wildcard $(TOOL_HOOKS)/tile_global.tcl)
 detail_SETTINGS =
 detail_SCRIPTS  = flow/common/scan.tcl
 
-# clock tree and the repair behind it, at both corners. The hold margin is
-# kept on estimated wires, and routing takes 3 to 8 ps of it; the rest
-# covers the tile's paths in the top's flat timing, which read a few ps
-# worse than the tile alone.
+# clock tree and the repair behind it, at both corners. The tree's slew
+# target at SS leaves the sign-off bar of 60 ps at TT some 15 ps, which the
+# tree meets with 4x and 8x buffers. Since the flow's extraction matches
+# sign-off's, the hold margin covers only what routing takes from the
+# estimate.
 PORT_BUFFER_CELL        = BUFx2_ASAP7_75t_R
-CTS_BUFFERS             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_BUFFERS             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 CTS_ROOT_BUFFER         = BUFx12_ASAP7_75t_L
 CTS_MAX_SKEW            = 30
-CTS_MAX_SLEW            = 50
+CTS_MAX_SLEW            = 70
 CLOCK_WIRE_LAYER        = M5
 MIN_CLOCK_ROUTING_LAYER = M4
 SETUP_SLACK_MARGIN      = 5
-HOLD_SLACK_MARGIN       = 15
+HOLD_SLACK_MARGIN       = 5
 cts_SETTINGS = PORT_BUFFER_CELL CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_WIRE_LAYER \
-  MIN_CLOCK_ROUTING_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+  MIN_CLOCK_ROUTING_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+  HOLD_BUFFER_CELLS
 cts_SCRIPTS  = flow/common/scan.tcl
 
 # global route. ASAP7's own capacity cut on every routing layer.

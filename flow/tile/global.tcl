@@ -7,11 +7,13 @@ if {[file exists $hook]} {
   source $hook
 }
 
-# a first placement gives the flops their places for the chains
-global_placement -timing_driven -density [setting PLACE_DENSITY]
+# a first placement gives the flops their places for the chains. Placement
+# keeps no buffers or sizes of its own, which the repairs after the clock
+# tree redo on the tree's timing.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density [setting PLACE_DENSITY]
 
 scan_stitch [setting SCAN_CHAINS] [setting STAGE_OUTPUT].chains
-global_placement -incremental -timing_driven -density [setting PLACE_DENSITY]
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density [setting PLACE_DENSITY]
 global_connect
 
 estimate_parasitics -placement

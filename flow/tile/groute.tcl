@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 # and their nets routed again
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
+repair_hold [setting HOLD_SLACK_MARGIN]
 global_route -start_incremental
 detailed_placement
 global_route -verbose -end_incremental -congestion_report_file $reports.congestion_incremental.rpt
