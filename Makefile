@@ -59,3 +59,13 @@ scan-test:
 	SIMULATE="$(SIMULATE)" tests/scan/run.sh top
 reset-test:
 	SIMULATE="$(SIMULATE)" tests/reset/run.sh
+
+# drc over seeded draws, outside CI
+DRC_SEEDS_TILE ?= 1 2 3 4 5 6 7 8 9 10 11 12
+DRC_SEEDS_TOP ?= $(shell seq 1 40)
+DRC_JOBS ?= 4
+DRC_BUDGET_MINUTES ?= 240
+.PHONY: drc-draws
+drc-draws:
+	flow/common/drc_draws.sh -j $(DRC_JOBS) gridder_tile_eco $(DRC_SEEDS_TILE)
+	flow/common/drc_draws.sh -j $(DRC_JOBS) -b $(DRC_BUDGET_MINUTES) gridder_eco $(DRC_SEEDS_TOP)
