@@ -39,13 +39,13 @@ signoff:
 	SIMULATE="$(SIMULATE)" tests/signoff.sh
 
 # continuous integration: the function checks of the top, the tile through
-# global placement with its netlist proved and held to the floorplan targets,
-# and the early sign-off of both levels
+# global placement with its netlist proved, held at detailed placement to the
+# floorplan targets, and the early sign-off of both levels
 .PHONY: ci ci-layout model
 ci:
 	tests/ci.sh
 ci-layout:
-	$(MAKE) LEVEL=tile global equiv-global check-floorplan-global
+	$(MAKE) LEVEL=tile global equiv-global check-floorplan
 
 # the bank protocol models, outside CI
 model:

@@ -36,7 +36,7 @@ mkdir -p build/signoff
 
 step coefficients tests/check_coefficients.sh
 step function signoff_step build/signoff/ci-function signoff/gridder.toml --only lock,design,bench,coverage,mutants
-step tile-layout make LEVEL=tile global equiv-global check-floorplan-global abstract views
+step tile-layout make LEVEL=tile global equiv-global check-floorplan abstract views
 step tile-early signoff_step build/signoff/ci-tile-early signoff/gridder_tile.toml --early build/tile/5_global.def
 step top-synthesis make LEVEL=top synth
 step top-early signoff_step build/signoff/ci-top-early signoff/gridder.toml --early build/top/1_synth.v

@@ -48,6 +48,9 @@ if [ "$failed" -ne 0 ]; then
     summary
 fi
 
+# a rebuild gives the release's hand-off, byte for byte
+step manifest tests/check_manifest.sh
+
 # sign-off, each configuration after the one it reads
 step gridder_tile signoff_step build/signoff/tile-full signoff/gridder_tile.toml
 step gridder_tile_eco signoff_step build/signoff/tile-eco signoff/gridder_tile_eco.toml

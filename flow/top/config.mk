@@ -5,7 +5,13 @@ SDC_DIR          = constraints/top
 SDC_MODES        = func shift
 SDC_FILE         = $(SDC_DIR)/func.sdc
 SYNTH_BLACKBOXES = gridder_tile
-synth_SETTINGS   = SYNTH_BLACKBOXES
+SYNTH_EFFORT     = high
+synth_SETTINGS   = SYNTH_BLACKBOXES SYNTH_EFFORT
+
+# Clock gates keep the size that the gate's drive gives. The top's registers
+# of one enable lie far apart, and with gates of up to 32 registers, as in
+# the tile, the tree took 846 buffers for 398 and the hold repair 3,405
+# buffers for 1,373.
 
 # The core reset's copy in clk_reg is asserted at its flops' clear pins, so
 # the top allows the one flop with set and clear. It and every synchronizer
@@ -77,7 +83,10 @@ detail_SETTINGS   = $(top_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_
 detail_SCRIPTS    = $(top_SCRIPTS) flow/common/scan.tcl
 
 # clock tree and the repair behind it, at both corners. The SRAM clock pins
-# lead the tile port flops of their slot by SRAM_CLOCK_LEAD.
+# lead the tile port flops of their slot by SRAM_CLOCK_LEAD. The tile's
+# slew target of 70 ps with 4x and 8x buffers made this tree some 150 ps
+# longer and left the port flops 80 ps from its mean, so the top keeps 50 ps
+# and 12x buffers.
 CTS_BUFFERS             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER         = BUFx12_ASAP7_75t_L
 CTS_MAX_SKEW            = 30
@@ -96,7 +105,7 @@ HOLD_SLACK_MARGIN       = 10
 cts_SETTINGS = $(top_SETTINGS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_DIAMETER \
   CLOCK_WIRE_LAYER MIN_CLOCK_ROUTING_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER SRAM_CLOCK_LEAD \
   SRAM_CLOCK_TOLERANCE SRAM_CLOCK_HEAD SRAM_CLOCK_LONG_WAY SRAM_CLOCK_BUFFER SRAM_CLOCK_GATE_CELL \
-  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_CELLS
 cts_SCRIPTS  = $(top_SCRIPTS) flow/common/scan.tcl flow/top/chains.tcl flow/top/clock.tcl
 
 # global route. ASAP7's own capacity cut on the lower layers, which carry

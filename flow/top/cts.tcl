@@ -103,7 +103,7 @@ repair_design
 repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN]
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
+repair_hold [setting HOLD_SLACK_MARGIN]
 detailed_placement
 check_placement
 global_connect

@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 # the tiles for sharper edges than their views ask, some 11,000 buffers that
 # the channels between the rows cannot hold.
 repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_SLACK_MARGIN]
+repair_hold [setting HOLD_SLACK_MARGIN]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion_incremental.rpt

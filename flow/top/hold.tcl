@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 
 # hold repair to ROUTED_HOLD_MARGIN on sign-off's parasitics
 global_route -start_incremental
-repair_timing -hold -hold_margin [setting ROUTED_HOLD_MARGIN] -skip_cell_moves
+repair_hold [setting ROUTED_HOLD_MARGIN] -skip_cell_moves
 detailed_placement
 check_placement
 
