@@ -5,8 +5,18 @@ Release 1.0 of the gridder hard macro is the recovered design, after the
 leakage recovery of both levels. Its figures and views come from commit
 ``edb6f83``, on which both release runs ran. The design inputs (RTL,
 constraints, flow scripts and settings) are those of commit ``cececdc``; the
-commits after it change records and documents only. The tag ``v1.0`` marks
-the commit that adds this document.
+commits after it change records and documents only. No tag marks the
+release; the commit that adds this document is ``1ef6fff``.
+
+Release 1.0 stays buildable from that commit. A run of ``make signoff`` on a
+fresh clone of ``1ef6fff`` with an empty ``build/``, made after the release
+and not recorded under ``runs/``, rebuilt both levels, passed all 14 steps
+and repeated every recorded figure. Its hand-off did not repeat the manifest
+below byte for byte: the top's SRAM clock buffers take
+their names from a clock, the streams carry their write time and the SPEF
+files their date, so ``gridder.v``, ``gridder.spef``, ``gridder_tile.spef``
+and ``gridder.gds`` differ from one build to the next. Release 1.1 removes
+those causes.
 
 Verdicts
 --------

@@ -493,62 +493,73 @@ every clock gate.
 Cells of the routed top
 -----------------------
 
-Synthesis gives the top 26,235 cells (74 macros aside). The routed database
-holds 30,972, counted without taps, fill and macros (``make LEVEL=top
-cell-classes``, which reads the final database and sorts its cells by the
-step that made them). The figures below are from run 17
-(``runs/top-16-cell-classes.rst``).
+Synthesis gives the top 26,003 cells in release 1.1 (26,235 in 1.0), 74
+macros aside. The routed database holds 31,359 (30,972), counted without
+taps, fill and macros by ``make LEVEL=top cell-classes``, which reads the
+final database and sorts its cells by the step that made them. The 1.0
+figures are from run 17 (``runs/top-16-cell-classes.rst``), the 1.1 figures
+from run B (``runs/top-19-recovery.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 68
+   :widths: 22 9 9 60
 
    * - Class
-     - Cells
+     - 1.0
+     - 1.1
      - Cause
    * - Flops
+     - 5,980
      - 5,980
      - Synthesis. Each is swapped for its scan twin after the floorplan,
        which costs area but no cells.
    * - Logic
      - 18,460
+     - 18,785
      - Synthesis, with gates that the repairs resized
    * - Restructured logic
      - 847
+     - 42
      - Gates that timing repair rebuilt in place of synthesized ones
    * - Clock gates
+     - 868
      - 868
      - Synthesis on data enables, and one gate for each SRAM clock pin
    * - Clock tree buffers
      - 456
+     - 337
      - Two trees, the branches that hang the SRAM clocks at their targets,
        and the ``clk_reg`` tree
    * - Port buffers
      - 287
+     - 288
      - One buffer at every signal input and output, so that the budgets
        see one known cell at each port
    * - Repeaters
      - 2,619
-     - Slew and load limits on nets across the die, which is 557 um wide.
-       Of them, 524 form the tree of ``scan_en``, which reaches 6,836 pins
-       with at most 33 loads a driver.
+     - 2,822
+     - Slew and load limits on nets across the die, which is 557 um wide,
+       among them the tree of ``scan_en``, which reaches 6,836 pins
    * - Hold buffers
      - 1,373
-     - Paths from the tiles into the banks and the shift paths, mostly
-       inserted at the tree (388) and at global route (959), and 26 on the
-       routed wires
+     - 2,156
+     - Paths from the tiles into the banks and the shift paths. In 1.1 the
+       repair may take the library's hold buffers, mostly the smallest
+       (``HB1xp67``), which take 0.07 mW in all.
    * - Scan
      - 4
+     - 3
      - Buffers at the chain outputs
    * - Ties
      - 78
+     - 78
      - Constant inputs of the SRAMs
 
-Two classes had causes in the flow and were removed there. Buffers against
-crosstalk, which the router adds unless told not to and which no limit
-asks for, took 8,000 cells at global placement. The SRAM clocks led their
-tiles' port flops by 50 ps, so writes from a tile into its bank met the
-SRAM's 50 ps hold with little room, and 3,836 hold buffers were inserted.
-A lead of 90 ps takes 40 ps from write paths, which had 110 ps of setup
-slack, and gives it to their hold, and 1,888 hold buffers remained. Read
-paths out of the SRAMs gain setup.
+Two classes had causes in the flow and were removed there before 1.0.
+Buffers against crosstalk, which the router adds unless told not to and
+which no limit asks for, took 8,000 cells at global placement. The SRAM
+clocks led their tiles' port flops by 50 ps, so writes from a tile into its
+bank met the SRAM's 50 ps hold with little room, and 3,836 hold buffers were
+inserted. A lead of 90 ps takes 40 ps from write paths, which had 110 ps of
+setup slack, and gives it to their hold, and 1,888 hold buffers remained.
+Read paths out of the SRAMs gain setup.

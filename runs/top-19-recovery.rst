@@ -108,6 +108,12 @@ those counters ungated: 1,742 flops stayed on the tree. Gating the upper
 bits of the counters on the carry would take a change of the RTL, which is
 frozen, so it was not made.
 
+In run B the SRAM branches of slot 4 reached their pins 34 and 43 ps after
+their targets, where 1.0's were within 9 ps, since the branch builder found
+no net of the new tree early enough. The writes into those banks keep their
+hold through the hold stage, and flat timing reads 47.4 ps of hold into the
+SRAMs at FF.
+
 The goal for the top's own cells, at most 10.15 mW, is not met by these
 runs; the released figure is that of ``make signoff``
 (``runs/top-20-signoff.rst``).

@@ -6,12 +6,15 @@ SDC_MODES        = func shift
 SDC_FILE         = $(SDC_DIR)/func.sdc
 SYNTH_BLACKBOXES = gridder_tile
 SYNTH_EFFORT     = high
-synth_SETTINGS   = SYNTH_BLACKBOXES SYNTH_EFFORT
+synth_SETTINGS   = SYNTH_BLACKBOXES SYNTH_EFFORT CLOCK_GATE_MAX_BITS
 
 # Clock gates keep the size that the gate's drive gives. The top's registers
 # of one enable lie far apart, and with gates of up to 32 registers, as in
 # the tile, the tree took 846 buffers for 398 and the hold repair 3,405
-# buffers for 1,373.
+# buffers for 1,373. The setting is given empty here, since a make of the
+# top called from the tile's settings would otherwise take the tile's value
+# from the environment.
+CLOCK_GATE_MAX_BITS =
 
 # The core reset's copy in clk_reg is asserted at its flops' clear pins, so
 # the top allows the one flop with set and clear. It and every synchronizer
