@@ -168,15 +168,33 @@ Runs
      - +22.0 / +8.5
      -
 
-Power is in mW. t5's tree saved 0.26 mW against t4, mostly in the tree's
+Power is in mW, on each run's own outline. t5's tree saved 0.26 mW against t4, mostly in the tree's
 own buffers, at the cost of more scan-path hold buffers, which t6 then
-took back. t7 is the released setting; its power classes are clock 1.415,
-sequential 3.144 and combinational 4.024 mW.
+took back. t7 holds the released settings; its power classes are clock
+1.415, sequential 3.144 and combinational 4.024 mW.
+
+The frozen outline
+------------------
+
+Runs t1 to t9 still sized the core from the synthesized cells at 58%
+utilization, as 1.0's floorplan did, so the outline shrank with the cells
+(t7: 58.752 x 117.72 um, and the top with it to 550.75 x 254.34 um), and
+the pin placer, whose choice follows the netlist, moved 108 of the south
+edge's pins. The outline and the pins are frozen, so the released tile
+keeps 1.0's core of 1,071 sites by 436 rows (59.994 x 119.88 um) and 1.0's
+south-edge pins, which ``flow/common/pins_from_lef.py`` wrote from 1.0's
+LEF into ``flow/tile/south_pins.tcl``. The tile's abstract then equals
+1.0's in size and in all 688 pins. On the frozen outline the settings of t7
+give 25,264 placed cells: 4,104 flops, 18,432 logic, 154 clock gates, 71
+tree buffers, 678 port buffers, 834 repeaters, 314 restructured, 672 hold
+buffers and 5 others. Setup reads +27.1 ps and hold at FF +6.9 ps in the
+flow.
 
 The cell goal
 -------------
 
-The goal of at most 25,076 placed cells is missed by 316 at 25,392. Three
+The goal of at most 25,076 placed cells is missed by 188 at 25,264 (316 at
+25,392 on t7's smaller outline). Three
 attempts on the hold buffers, the largest class that layout adds, did not
 close it: the chains that follow clock nets (t6, 253 fewer cells), a hold
 margin of 2 ps at global route (t8, no change), and hold repair after

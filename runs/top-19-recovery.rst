@@ -114,6 +114,14 @@ no net of the new tree early enough. The writes into those banks keep their
 hold through the hold stage, and flat timing reads 47.4 ps of hold into the
 SRAMs at FF.
 
+Runs A to C and B sat on a die that the floorplan sized from the tile's
+smaller outline (550.75 x 254.34 um), and the pin placer moved 136 of the
+top's 308 pins. The released top keeps 1.0's die, since the tile keeps its
+outline, and 1.0's pins on the west and north edges, which
+``flow/common/pins_from_lef.py`` wrote from 1.0's LEF into
+``flow/top/edge_pins.tcl``; the drain pins on the notch were placed by rule
+and never moved. Its figures are those of ``make signoff``.
+
 The goal for the top's own cells, at most 10.15 mW, is not met by these
 runs; the released figure is that of ``make signoff``
 (``runs/top-20-signoff.rst``).

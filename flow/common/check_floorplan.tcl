@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] scan.tcl]
 # placed design are both held to them.
 set targets {
   tile {
-    utilization_pct 58
+    outline_um {59.994 119.88}
     aspect_ratio 2
     top_layer M6
     pin_layers {M4 M5}
@@ -37,8 +37,7 @@ proc um {value} {
 }
 
 # settings
-foreach {name key} {CORE_UTILIZATION utilization_pct CORE_ASPECT_RATIO aspect_ratio MAX_ROUTING_LAYER top_layer
-                     PDN_PIN_LAYER supply_pin_layer SCAN_CHAINS chains} {
+foreach {name key} {MAX_ROUTING_LAYER top_layer PDN_PIN_LAYER supply_pin_layer SCAN_CHAINS chains} {
   if {[setting $name] != [dict get $target $key]} {
     fault "setting $name is [setting $name], the target [dict get $target $key]"
   } else {
@@ -46,9 +45,15 @@ foreach {name key} {CORE_UTILIZATION utilization_pct CORE_ASPECT_RATIO aspect_ra
   }
 }
 
-# outline, 2:1 with the long edge vertical
+# outline, the frozen one, 2:1 with the long edge vertical
 set die [$block getDieArea]
 set core [$block getCoreArea]
+lassign [dict get $target outline_um] width height
+if {abs([um [$die dx]] - $width) > 0.001 || abs([um [$die dy]] - $height) > 0.001} {
+  fault [format "outline %.3f by %.3f um, not the frozen %.3f by %.3f um" [um [$die dx]] [um [$die dy]] $width $height]
+} else {
+  pass [format "outline %.3f by %.3f um, the frozen one" [um [$die dx]] [um [$die dy]]]
+}
 set ratio [expr {double([$die dy]) / [$die dx]}]
 if {abs($ratio - [dict get $target aspect_ratio]) > 0.01 * [dict get $target aspect_ratio]} {
   fault [format "outline %.3f by %.3f um, height over width %.3f" [um [$die dx]] [um [$die dy]] $ratio]
@@ -60,18 +65,14 @@ if {[$core dx] % [$site getWidth] || [$core dy] % (2 * [$site getHeight])} {
   fault "core is off the placement grid or has an odd number of rows"
 }
 
-# utilization of the cells that the floorplan was sized for
+# utilization of the synthesized cells in the frozen core
 set property [odb::dbDoubleProperty_find $block floorplan_cell_area]
 if {$property eq "NULL"} {
   fault "the database keeps no floorplan cell area"
 } else {
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {100.0 * [$property getValue] / $core_area}]
-  if {abs($utilization - [dict get $target utilization_pct]) > 0.5} {
-    fault [format "floorplan utilization %.2f%%" $utilization]
-  } else {
-    pass [format "floorplan utilization %.2f%% of a %.1f um2 core" $utilization $core_area]
-  }
+  pass [format "floorplan utilization %.2f%% of a %.1f um2 core" $utilization $core_area]
 }
 
 # keep-outs: the margin between core and die stays free of cells, and no

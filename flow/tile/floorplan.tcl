@@ -20,23 +20,12 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# the core holds the cells at CORE_UTILIZATION and the die is
-# CORE_ASPECT_RATIO times as high as wide. With a margin m all round,
-# (w - 2m)(a w - 2m) = area gives the die width w.
-set utilization [expr {[setting CORE_UTILIZATION] / 100.0}]
-set aspect [setting CORE_ASPECT_RATIO]
+# The outline is frozen with the RTL. The core of CORE_SITES by CORE_ROWS,
+# an even number so that a copy mirrored about x keeps the rows of the top
+# in step, was sized for 58% of 1.0's cells and stays when the cells change.
 set margin [setting CORE_MARGIN]
-set core_target [expr {$cell_area / $utilization}]
-set b [expr {2.0 * $margin * (1.0 + $aspect)}]
-set width [expr {($b + sqrt($b * $b - 4.0 * $aspect * (4.0 * $margin * $margin - $core_target))) / (2.0 * $aspect)}]
-
-# on the placement grid, with an even number of rows so that a copy
-# mirrored about x keeps the rows of the top in step
-set site [[lindex [$db getLibs] 0] findSite [setting PLACE_SITE]]
-set site_width [ord::dbu_to_microns [$site getWidth]]
-set row_height [ord::dbu_to_microns [$site getHeight]]
-set sites [expr {int(round(($width - 2.0 * $margin) / $site_width))}]
-set rows [expr {2 * int(round(($aspect * $width - 2.0 * $margin) / $row_height / 2.0))}]
+set sites [setting CORE_SITES]
+set rows [setting CORE_ROWS]
 initialize_floorplan -site [setting PLACE_SITE] -rows $rows -sites $sites -core_space $margin
 source [setting MAKE_TRACKS]
 align_tracks
@@ -109,9 +98,10 @@ set south [get_ports {clk_core rst_core_n scan_* disp_* cfg_* post_* free_* stat
 if {[llength $south] + [llength $ordered] != [llength [get_ports *]]} {
   error "pins: [expr {[llength [get_ports *]] - [llength $south] - [llength $ordered]}] ports have no side"
 }
-set_io_pin_constraint -region bottom:* -pin_names [lmap port $south {get_name $port}]
-place_pins -hor_layers [setting IO_PLACER_H] -ver_layers [setting IO_PLACER_V] \
-  -corner_avoidance [setting PIN_CORNER_AVOIDANCE]
+# They stand where the pin placer put them in release 1.0, read from its
+# LEF (flow/tile/south_pins.tcl), since the placer's choice follows the
+# netlist and the pins are frozen with the outline.
+source [file join [file dirname [info script]] south_pins.tcl]
 
 report_stage
 save_stage

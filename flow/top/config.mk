@@ -57,7 +57,7 @@ IO_PLACER_H          = M4
 IO_PLACER_V          = M5
 PIN_CORNER_AVOIDANCE = 2.0
 pins_SETTINGS        = $(top_SETTINGS) IO_PLACER_H IO_PLACER_V PIN_CORNER_AVOIDANCE
-pins_SCRIPTS         = $(top_SCRIPTS)
+pins_SCRIPTS         = $(top_SCRIPTS) flow/top/edge_pins.tcl
 
 # power grid
 PDN_PIN_LAYER  = M9

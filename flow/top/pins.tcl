@@ -7,7 +7,7 @@ set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 
-# notch and west block from the floorplan
+# notch from the floorplan
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {[$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
@@ -17,17 +17,6 @@ foreach blockage [$block getBlockages] {
 }
 if {![info exists notch_x]} {
   error "no notch blockage at the southeast corner"
-}
-set west_bottom $die_height
-foreach inst [instances_of $staging_master] {
-  set west_bottom [expr {min($west_bottom, [microns [[$inst getBBox] yMin]])}]
-}
-set first_tile_west $die_width
-foreach tile [instances_of $tile_master] {
-  set box [$tile getBBox]
-  if {[microns [$box yMin]] > $die_height / 2} {
-    set first_tile_west [expr {min($first_tile_west, [microns [$box xMin]])}]
-  }
 }
 
 proc port_names {pattern} {
@@ -56,17 +45,11 @@ foreach pin $drain_pins {
 }
 
 # other edges
-# The register port stays over the west block, where the register logic
-# sits, inside the west half.
-set corner [setting PIN_CORNER_AVOIDANCE]
-set west_top [expr {$die_height - $corner}]
-set register_east [expr {min($first_tile_west, $die_width / 2)}]
-set_io_pin_constraint -pin_names [concat [port_names vis_*] [port_names scan_*]] -region left:$west_bottom-$west_top
-set_io_pin_constraint -pin_names [concat [port_names reg_*] clk_reg rst_reg_n] -region top:$corner-$register_east
-set_io_pin_constraint -pin_names {clk_core rst_core_n} -region top:*
-place_pins -hor_layers [setting IO_PLACER_H] -ver_layers [setting IO_PLACER_V] \
-  -exclude bottom:$notch_x-$die_width \
-  -exclude right:0-$notch_y \
-  -corner_avoidance $corner
+# The stream, scan, register port, clocks and resets stand where the pin
+# placer put them in release 1.0, read from its LEF (flow/top/edge_pins.tcl),
+# since the placer's choice follows the netlist and the pins are frozen with
+# the outline. The register port lies over the west block, inside the west
+# half.
+source [file join [file dirname [info script]] edge_pins.tcl]
 
 save_stage
