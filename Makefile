@@ -27,7 +27,7 @@ all:
 # the hand-off of the recovered design, in build/handoff with its manifest
 .PHONY: handoff
 handoff:
-	$(MAKE) LEVEL=tile eco eco-views vt-counts build/tile/eco/gridder_tile.rc.spef
+	$(MAKE) LEVEL=tile final-views eco eco-views vt-counts build/tile/eco/gridder_tile.rc.spef
 	$(MAKE) LEVEL=top eco eco-views vt-counts eco-picture build/top/eco/gridder.rc.spef
 	flow/common/handoff.sh build/handoff
 

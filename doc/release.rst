@@ -1,3 +1,44 @@
+Release 1.1
+===========
+
+Release 1.1 recovers power and area that the layouts of release 1.0 held
+without need. The RTL, the outlines, the pins, the port budgets, the
+testbench and every limit are those of 1.0; both abstracts equal 1.0's in
+size and in every pin, and the tile's LEF is 1.0's byte for byte. The
+design inputs are those of commit ``e934752``. ``runs/tile-14-recovery.rst``
+and ``runs/top-19-recovery.rst`` give each step with its figures, and
+:doc:`power` the breakdown by class.
+
+Changes
+-------
+
+- Synthesis groups up to 32 registers of one enable behind a clock gate in
+  the tile (583 gates to 154), and runs at high effort at both levels.
+- The tile's timing-driven placement keeps no buffers of its own, and the
+  repairs after it add only what the placed and clock-tree timing needs.
+- Hold repair at both levels may take the library's hold buffers, and the
+  tile's hold margin is 5 ps in place of 15. The tile's chains take the
+  flops of one clock net in turn.
+- The tile's clock tree is built to 70 ps at SS with 4x and 8x buffers. The
+  top keeps 1.0's tree, SRAM branches and gate groups, with the reasons in
+  ``runs/top-19-recovery.rst``.
+- The router's crosstalk buffering is off in the tile too; it had added no
+  cell there.
+- The tile's core is set by sites and rows, and the pins that the pin
+  placer put in 1.0 are placed from 1.0's LEFs, so neither follows the
+  netlist.
+- A rebuild repeats the hand-off: the top's SRAM clock buffers are named by
+  branch, build and index, the streams carry no write time, and the
+  hand-off's SPEF files carry a fixed date (``SOURCE_DATE_EPOCH``, by default
+  the epoch), so the SPEF's date is fixed rather than left out of the
+  checksum. ``make signoff`` compares the hand-off with
+  ``doc/handoff.manifest``.
+
+Sign-off of release 1.1
+-----------------------
+
+``make signoff`` is running on a fresh clone of ``e934752``. Its tile configurations passed: ``SIGNOFF PASS gridder_tile: 26 passed`` and ``SIGNOFF PASS gridder_tile_eco: 27 passed``. The top's configurations and the release runs had not finished when this was written; until they land, release 1.1 is not signed off and release 1.0 stands.
+
 Release 1.0
 ===========
 

@@ -52,3 +52,7 @@ make-signoff-2-top,top,03eb974,final,0.0,0.0,10.7,5,0,4847.9,30972,"make signoff
 make-signoff-2-top-eco,top,03eb974,eco,0.0,0.0,12.2,,0,4847.9,30972,"make signoff: gridder_eco SIGNOFF PASS, 29 checks; setup +46.7, hold +12.2, 272.2 mW, drop 1.043%; own checks all pass: flat +15.2 / +12.2, drop 1.12% / 0.99%, scan, reset, Vt; all 14 steps passed"
 release-tile-eco,tile,edb6f83,eco,0.0,0.0,12.4,,0,4260.6,27863,"signoff run --release gridder_tile_eco: SIGNOFF PASS, 29 checks, lock and record pass; setup +18.7, hold +12.4, 9.71 mW"
 release-top-eco,top,edb6f83,eco,0.0,0.0,12.2,,0,4847.9,30972,"signoff run --release gridder_eco: SIGNOFF PASS, 31 checks, lock and record pass; setup +46.7, hold +12.2, 272.2 mW, drop 1.043%"
+tile-14-t7,tile,fbb3d37-dirty,10_finish,0.0,0.0,7.0,,0,,25392,"clock gates of up to 32 registers, placement keeps no buffers, hold buffer cells at 5 ps, chains by clock net, 4x/8x tree at 70 ps, synthesis at high effort; sign-off --only power 8.58 mW before recovery (9.91 in 1.0); core sized from the cells (58.752 x 117.72 um), later frozen"
+top-19-B,top,46819f2-dirty,12_finish,0.0,0.0,10.4,,0,,31359,"top on tile t7 with 1.0's tree and gate groups, hold buffer cells, synthesis at high effort; die sized from the smaller tile, later frozen; own cells 11.04 mW before recovery (run A2)"
+make-signoff-3-tile,tile,e934752,final,0.0,0.0,7.2,,0,,25264,"make signoff from a fresh clone, frozen outline and pins: gridder_tile SIGNOFF PASS, 26 checks; setup +32.5, hold +7.2, 8.654 mW, drop 0.259%"
+make-signoff-3-tile-eco,tile,e934752,eco,0.0,0.0,10.2,,0,,25264,"make signoff: gridder_tile_eco SIGNOFF PASS, 27 checks; setup +20.5, hold +10.2, 8.415 mW (goal 8.74), drop 0.253%; 8.8% SLVT, 74.6% RVT"
