@@ -11,9 +11,8 @@ of its shapes' centres. A draw counts only where its DRC passed and every
 window could be placed. The tables that it writes are copied under
 ``runs/drc-1/`` as generated.
 
-TILE_SECTION
+The draws on the released layouts had not run when this was written.
 
-TOP_SECTION
 
 A first series of 15 tile draws, all passing, ran on a tile whose outline
 was later restored to 1.0's (``runs/tile-14-recovery.rst``, "The frozen
