@@ -37,7 +37,13 @@ Changes
 Sign-off of release 1.1
 -----------------------
 
-``make signoff`` is running on a fresh clone of ``e934752``. Its tile configurations passed: ``SIGNOFF PASS gridder_tile: 26 passed`` and ``SIGNOFF PASS gridder_tile_eco: 27 passed``. The top's configurations and the release runs had not finished when this was written; until they land, release 1.1 is not signed off and release 1.0 stands.
+``make signoff`` is running on a fresh clone of ``e934752``. Three configurations passed: ``gridder_tile`` (26 checks), ``gridder_tile_eco`` (27) and ``gridder`` (28). ``signoff run --release`` on ``gridder_tile_eco`` in the working tree, with the locked limits beside it and the records of those runs in ``runs/signoff.csv``, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS gridder_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+The recovered top's runs had not finished when this was written; until they land, release 1.1 is not signed off and release 1.0 stands.
 
 Release 1.0
 ===========

@@ -56,3 +56,5 @@ tile-14-t7,tile,fbb3d37-dirty,10_finish,0.0,0.0,7.0,,0,,25392,"clock gates of up
 top-19-B,top,46819f2-dirty,12_finish,0.0,0.0,10.4,,0,,31359,"top on tile t7 with 1.0's tree and gate groups, hold buffer cells, synthesis at high effort; die sized from the smaller tile, later frozen; own cells 11.04 mW before recovery (run A2)"
 make-signoff-3-tile,tile,e934752,final,0.0,0.0,7.2,,0,,25264,"make signoff from a fresh clone, frozen outline and pins: gridder_tile SIGNOFF PASS, 26 checks; setup +32.5, hold +7.2, 8.654 mW, drop 0.259%"
 make-signoff-3-tile-eco,tile,e934752,eco,0.0,0.0,10.2,,0,,25264,"make signoff: gridder_tile_eco SIGNOFF PASS, 27 checks; setup +20.5, hold +10.2, 8.415 mW (goal 8.74), drop 0.253%; 8.8% SLVT, 74.6% RVT"
+make-signoff-3-top,top,e934752,final,0.0,0.0,10.6,,0,,31718,"make signoff: gridder SIGNOFF PASS, 28 checks; setup +57.8, hold +10.6, 263.7 mW of which own cells 11.2 mW, drop 1.101%"
+release-1.1-tile-eco,tile,9711e12,eco,0.0,0.0,10.2,,0,,25264,"signoff run --release gridder_tile_eco: SIGNOFF PASS, 29 checks, lock and record pass; setup +20.5, hold +10.2, 8.415 mW"

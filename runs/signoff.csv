@@ -10,19 +10,19 @@ gridder,bench_short_runs_mvis_per_s,562.43
 gridder,bench_small_mvis_per_s,130.18
 gridder,bench_workload_end_ns,12712.7
 gridder,bench_workload_start_ns,7250.7
-gridder,cell_area_um2,4847.85
+gridder,cell_area_um2,4862.56
 gridder,core_area_um2,142208
 gridder,die_area_um2,143964
 gridder,excepted_endpoints,281
 gridder,exceptions,22
-gridder,hold_slack_ns,0.010715
+gridder,hold_slack_ns,0.010547
 gridder,max_delays_ns,0.889
 gridder,period_ns,0.889
-gridder,power_mw,273.793
-gridder,setup_slack_ns,0.048811
-gridder,synth_cells,26235
+gridder,power_mw,263.679
+gridder,setup_slack_ns,0.057828
+gridder,synth_cells,26321
 gridder,timed_endpoints,48677
-gridder,wire_length_um,688377
+gridder,wire_length_um,690003
 gridder_eco,bench_cycles,9588
 gridder_eco,bench_gaps_mvis_per_s,562.29
 gridder_eco,bench_long_runs_mvis_per_s,293.54
