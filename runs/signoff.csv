@@ -34,19 +34,19 @@ gridder_eco,bench_short_runs_mvis_per_s,562.43
 gridder_eco,bench_small_mvis_per_s,130.18
 gridder_eco,bench_workload_end_ns,12712.7
 gridder_eco,bench_workload_start_ns,7250.7
-gridder_eco,cell_area_um2,4847.85
+gridder_eco,cell_area_um2,4862.56
 gridder_eco,core_area_um2,142208
 gridder_eco,die_area_um2,143964
 gridder_eco,excepted_endpoints,281
 gridder_eco,exceptions,22
-gridder_eco,hold_slack_ns,0.0122
+gridder_eco,hold_slack_ns,0.011714
 gridder_eco,max_delays_ns,0.889
 gridder_eco,period_ns,0.889
-gridder_eco,power_mw,272.162
-gridder_eco,setup_slack_ns,0.046726
-gridder_eco,synth_cells,26235
+gridder_eco,power_mw,261.74
+gridder_eco,setup_slack_ns,0.056942
+gridder_eco,synth_cells,26321
 gridder_eco,timed_endpoints,48677
-gridder_eco,wire_length_um,688377
+gridder_eco,wire_length_um,690003
 gridder_tile,bench_cycles,9588
 gridder_tile,bench_gaps_mvis_per_s,562.29
 gridder_tile,bench_long_runs_mvis_per_s,293.54
