@@ -64,7 +64,7 @@ def next_stop(net, chain):
                 found.append((name, int(port[8:-1]), inverted))
             elif cell.startswith(("BUF", "HB")):
                 stack.append((outputs[name], inverted))
-            elif cell.startswith("INV"):
+            elif cell.startswith(("INV", "CKINV")):
                 stack.append((outputs[name], inverted ^ 1))
     return found
 
