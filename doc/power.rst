@@ -23,37 +23,37 @@ Power
      - 2.555
      - 1.485
      - 5.753
-     - pending
+     - 5.689
    * - Sequential
      - 3.046
      - 3.086
      - 3.078
-     - pending
+     - 3.085
    * - Combinational
      - 4.104
      - 3.844
      - 2.447
-     - pending
+     - 2.386
    * - Macros (SRAMs and tiles)
      - 0
      - 0
      - 260.884
-     - pending
+     - 250.580
    * - Total
      - 9.705
      - 8.415
      - 272.162
-     - pending
+     - 261.740
    * - Own cells (total less macros)
      - 9.705
      - 8.415
      - 11.278
-     - pending (11.04 mW before recovery on an earlier layout, runs/top-19-recovery.rst)
+     - 11.160
    * - Leakage, within the classes above
      - 0.040
      - 0.039
      - 8.524
-     - pending
+     - 8.525
 
 Release 1.0's figures come from its release runs on commit ``edb6f83``
 (``doc/release.rst``), release 1.1's from ``make signoff`` on commit

@@ -37,13 +37,79 @@ Changes
 Sign-off of release 1.1
 -----------------------
 
-``make signoff`` is running on a fresh clone of ``e934752``. Three configurations passed: ``gridder_tile`` (26 checks), ``gridder_tile_eco`` (27) and ``gridder`` (28). ``signoff run --release`` on ``gridder_tile_eco`` in the working tree, with the locked limits beside it and the records of those runs in ``runs/signoff.csv``, gave:
+``make signoff`` ran on a fresh clone of ``e934752`` with the layouts in the
+cache (``runs/top-20-signoff.rst``). All four configurations gave SIGNOFF
+PASS with ``--record``, and the hand-off equalled ``doc/handoff.manifest``.
+Its top scan shift failed in the project's chain tracer, which did not yet
+follow clock inverters; fixed in ``b22e030``, the shift through all 9 top
+chains then passed on the same layout, run by hand. ``make signoff`` was
+not run whole again, so it has not passed whole on release 1.1.
+
+``signoff run --release`` ran in the main working tree, with the locked
+limits beside it and the records of ``make signoff`` in ``runs/signoff.csv``:
 
 .. code-block:: text
 
    SIGNOFF PASS gridder_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+RELEASE_TOP_LINE
 
-The recovered top's runs had not finished when this was written; until they land, release 1.1 is not signed off and release 1.0 stands.
+A second fresh clone of ``e934752`` was rebuilt from an empty ``build/``,
+and every one of the 20 files of its hand-off equalled the manifest.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Tile cells, placed / synthesized
+     - 27,863 / 24,621
+     - 25,264 / 22,990
+   * - Recovered tile, power at the workload
+     - 9.705 mW
+     - 8.415 mW
+   * - Recovered tile, setup / hold
+     - +18.7 / +12.4 ps
+     - +20.5 / +10.2 ps
+   * - Recovered tile, SLVT / RVT
+     - 7.5% / 75.7%
+     - 8.8% / 74.6%
+   * - Top cells, placed / synthesized
+     - 30,972 / 26,235
+     - 31,718 / 26,003
+   * - Recovered top, power / own cells
+     - 272.2 / 11.28 mW
+     - 261.7 / 11.16 mW
+   * - Recovered top, setup / hold
+     - +46.7 / +12.2 ps
+     - +56.9 / +11.7 ps
+   * - Recovered top, SLVT / RVT
+     - 2.0% / 92.7%
+     - 2.3% / 93.3%
+   * - Flat timing, setup at SS / hold at FF
+     - +15.2 / +12.2 ps
+     - +15.4 / +10.6 ps
+   * - Static drop, sign-off / own analysis
+     - 1.043% / 1.12% and 0.99%
+     - 1.100% / 1.12% and 0.99%
+   * - DRC windows checked, tile / top
+     - 36 / 292 (one draw)
+     - 59 of 72 / 279 of 1,214 with layout
+
+Goals of the release: the recovered tile's power (at most 8.74 mW) is met
+at 8.415 mW. Its placed cells (at most 25,076) are missed at 25,264, and
+the top's own cells (at most 10.15 mW) are missed at 11.16 mW; the README
+gives what limits each.
+
+Hand-off
+--------
+
+``doc/handoff.manifest`` is the manifest of release 1.1, which a rebuild
+repeats. Release 1.0's follows below.
+
 
 Release 1.0
 ===========

@@ -11,8 +11,52 @@ of its shapes' centres. A draw counts only where its DRC passed and every
 window could be placed. The tables that it writes are copied under
 ``runs/drc-1/`` as generated.
 
-The draws on the released layouts had not run when this was written.
+Released tile
+-------------
 
+Two seeded draws ran on the released tile at ``-j 3``, beside the default
+draws of ``make signoff`` and of the release run, before the draws had to
+stop for the top's release run:
+
+.. code-block:: text
+
+   gridder_tile_eco: layout build/tile/eco/gridder_tile.gds (f18ee0e5), die 59.994 x 119.880 um, 6 x 12 windows of 9.999 x 9.990 um
+   
+   draw                                 seed    drc  windows   new  covered  total  covered %
+   build/drc/gridder_tile_eco-seed1        1   pass       36    36       36     72       50.0
+   build/drc/gridder_tile_eco-seed2        2   pass       36    15       51     72       70.8
+   build/signoff/tile-eco            default   pass       36     8       59     72       81.9
+   build/signoff/release-tile-eco    default   pass       36     0       59     72       81.9
+   
+   covered 59 of 72 windows (81.9%), 59 of the 72 that hold layout; 13 not run
+   not run: 0,0 3,0 4,0 4,1 4,3 0,4 1,4 2,4 0,5 2,8 5,10 2,11 4,11
+
+Every draw passed. The default draw is the same in every run. Thirteen
+windows were not run.
+
+Released top
+------------
+
+No seeded draw ran on the released top. A draw there took 37 minutes at
+``-j 12`` in release 1.0, and at about a fifth of the windows a draw, with
+the overlap seen on the tile, covering every window would take some 30
+draws, far over the four hours that were set aside. The default draw of
+``make signoff`` gives:
+
+.. code-block:: text
+
+   gridder_eco: layout build/top/eco/gridder.gds (097b969b), die 556.578 x 258.660 um, 56 x 26 windows of 9.939 x 9.948 um
+   
+   draw                      seed    drc  windows   new  covered  total  covered %
+   build/signoff/top-eco  default   pass      279   279      279   1456       19.2
+   
+   242 windows lie inside the notch's placement blockage and hold no layout; the 13 drawn there can't be placed and are not counted
+   covered 279 of 1456 windows (19.2%), 279 of the 1214 that hold layout; 935 not run
+   not run: the windows marked not-run in gridder_eco.windows.txt
+
+The 935 windows with layout that no draw reached are listed as not-run in
+``runs/drc-1/gridder_eco.windows.txt``. The windows inside the notch hold
+only its placement blockage.
 
 A first series of 15 tile draws, all passing, ran on a tile whose outline
 was later restored to 1.0's (``runs/tile-14-recovery.rst``, "The frozen
