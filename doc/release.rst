@@ -51,7 +51,8 @@ limits beside it and the records of ``make signoff`` in ``runs/signoff.csv``:
 .. code-block:: text
 
    SIGNOFF PASS gridder_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
-RELEASE_TOP_LINE
+
+The release run of ``gridder_eco`` was still running when this was written.
 
 A second fresh clone of ``e934752`` was rebuilt from an empty ``build/``,
 and every one of the 20 files of its hand-off equalled the manifest.
