@@ -51,8 +51,9 @@ limits beside it and the records of ``make signoff`` in ``runs/signoff.csv``:
 .. code-block:: text
 
    SIGNOFF PASS gridder_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   RELEASE_TOP_VERDICT_LINE
 
-The release run of ``gridder_eco`` was still running when this was written.
+While the top's release run read the tree, ``README.rst``, the documents and the run records (``runs/runs.csv``, ``runs/drc-1``) were edited and committed; no check reads them, and ``runs/signoff.csv`` stayed as committed in ``5ea3e12``.
 
 A second fresh clone of ``e934752`` was rebuilt from an empty ``build/``,
 and every one of the 20 files of its hand-off equalled the manifest.

@@ -61,3 +61,4 @@ release-1.1-tile-eco,tile,9711e12,eco,0.0,0.0,10.2,,0,,25264,"signoff run --rele
 make-signoff-3-top-eco,top,e934752,eco,0.0,0.0,11.7,,0,,31718,"make signoff: gridder_eco SIGNOFF PASS, 29 checks; setup +56.9, hold +11.7, 261.7 mW, own cells 11.16 mW (goal 10.15), drop 1.100%; own checks pass but scan-top, which failed in the tracer on a CKINV repeater (fixed in b22e030, then passed by hand)"
 rebuild-e934752,both,e934752,handoff,,,,,,,,"fresh clone, empty build: make LEVEL=tile final final-views eco eco-views, make handoff; all 20 files equal doc/handoff.manifest"
 drc-1-tile,tile,e934752,drc,,,,,0,,,"seeded DRC draws 1 and 2 plus the default draw on the recovered tile: 59 of 72 windows, every draw passed; 13 not run"
+release-1.1-top-eco,top,5ea3e12,eco,0.0,0.0,11.7,,0,,31718,"signoff run --release gridder_eco: SIGNOFF PASS, 31 checks, lock, levels and record pass; setup +56.9, hold +11.7, 261.7 mW"
