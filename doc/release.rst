@@ -51,7 +51,7 @@ limits beside it and the records of ``make signoff`` in ``runs/signoff.csv``:
 .. code-block:: text
 
    SIGNOFF PASS gridder_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
-   RELEASE_TOP_VERDICT_LINE
+   SIGNOFF PASS gridder_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 While the top's release run read the tree, ``README.rst``, the documents and the run records (``runs/runs.csv``, ``runs/drc-1``) were edited and committed; no check reads them, and ``runs/signoff.csv`` stayed as committed in ``5ea3e12``.
 
