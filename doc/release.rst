@@ -37,15 +37,37 @@ Changes
 Sign-off of release 1.1
 -----------------------
 
-``make signoff`` ran on a fresh clone of ``e934752`` with the layouts in the
-cache (``runs/top-20-signoff.rst``). All four configurations gave SIGNOFF
-PASS with ``--record``, and the hand-off equalled ``doc/handoff.manifest``.
-Its top scan shift failed in the project's chain tracer, which did not yet
-follow clock inverters; fixed in ``b22e030``, the shift through all 9 top
-chains then passed on the same layout, run by hand. ``make signoff`` was
-not run whole again, so it has not passed whole on release 1.1.
+``make signoff`` passed all 15 steps on a fresh clone of ``adaadd3``,
+whose design inputs are those of ``e934752`` with the scan tracer's fix of
+``b22e030``, with the layouts in the cache (``runs/top-21-signoff.rst``).
+All four configurations gave SIGNOFF PASS with ``--record`` and the locked
+limits, ``runs/signoff.csv`` stayed unchanged, and the hand-off equalled
+``doc/handoff.manifest``:
 
-``signoff run --release`` ran in the main working tree, with the locked
+.. code-block:: text
+
+   pass  build-tile (2 s)
+   pass  build-top (8 s)
+   pass  handoff (12 s)
+   pass  manifest (0 s)
+   pass  gridder_tile (778 s)
+   pass  gridder_tile_eco (745 s)
+   pass  gridder (2122 s)
+   pass  gridder_eco (2163 s)
+   pass  flat-timing (25 s)
+   pass  static-drop (15 s)
+   pass  scan-tile (1 s)
+   pass  scan-top (5 s)
+   pass  reset (1 s)
+   pass  vt-tile (4 s)
+   pass  vt-top (14 s)
+   signoff: all 15 steps passed
+
+An earlier run on ``e934752`` (``runs/top-20-signoff.rst``) gave the same
+figures and failed only its top scan shift, in the project's chain tracer,
+which did not yet follow clock inverters.
+
+``signoff run --release`` ran before the passing run, in the main working tree, with the locked
 limits beside it and the records of ``make signoff`` in ``runs/signoff.csv``:
 
 .. code-block:: text
