@@ -81,8 +81,10 @@ for seed in "$@"; do
     grep -E '^(ERROR|Traceback)' "$out/$name.coverage.log"
   fi
   grep -h '^covered' "$out/$name.txt" 2> /dev/null
+  # counted by awk alone: under pipefail, a reader that stops at the first
+  # line breaks the writer's pipe and the test reads as no window left
   if [ -s "$out/$name.windows.txt" ] && [ "$(awk 'NR > 1' "$out/$name.windows.txt" | wc -l)" -gt 0 ] &&
-    ! awk '$7 == "not-run"' "$out/$name.windows.txt" | grep -q .; then
+    [ "$(awk '$7 == "not-run" { n++ } END { print n + 0 }' "$out/$name.windows.txt")" -eq 0 ]; then
     complete=1
     break
   fi
@@ -103,7 +105,7 @@ elif [ -s "$out/$name.windows.txt" ]; then
 else
   echo "drc_draws: no window of $name could be placed, so none is known to have run"
 fi
-if awk '$7 == "notch"' "$out/$name.windows.txt" 2> /dev/null | grep -q .; then
+if [ "$(awk '$7 == "notch" { n++ } END { print n + 0 }' "$out/$name.windows.txt" 2> /dev/null)" -gt 0 ]; then
   echo "drc_draws: the $(awk '$7 == "notch"' "$out/$name.windows.txt" | wc -l) windows inside the notch hold no layout, and are never placed"
 fi
 if [ $failed -ne 0 ]; then
