@@ -67,15 +67,23 @@ An earlier run on ``e934752`` (``runs/top-20-signoff.rst``) gave the same
 figures and failed only its top scan shift, in the project's chain tracer,
 which did not yet follow clock inverters.
 
-``signoff run --release`` ran before the passing run, in the main working tree, with the locked
-limits beside it and the records of ``make signoff`` in ``runs/signoff.csv``:
+``signoff run --release`` then ran on both recovered configurations in the
+working tree of ``492f045``, with the locked limits beside it and the tree
+unchanged while they ran (``runs/release-1.1.rst``):
 
 .. code-block:: text
 
    SIGNOFF PASS gridder_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS gridder_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-While the top's release run read the tree, ``README.rst``, the documents and the run records (``runs/runs.csv``, ``runs/drc-1``) were edited and committed; no check reads them, and ``runs/signoff.csv`` stayed as committed in ``5ea3e12``.
+In both, ``lock`` passed and ``record`` found each main figure in
+agreement with ``runs/signoff.csv`` (25 and 26 figures); the top's
+``levels`` check passed on the tile's report. Release runs on the same
+design inputs, made before the passing ``make signoff`` in the working tree
+of ``5ea3e12``, gave the same verdicts.
+
+The design is signed off: each configuration gave SIGNOFF PASS, each of
+the project's own checks passed, and both release runs passed.
 
 A second fresh clone of ``e934752`` was rebuilt from an empty ``build/``,
 and every one of the 20 files of its hand-off equalled the manifest.

@@ -63,3 +63,5 @@ rebuild-e934752,both,e934752,handoff,,,,,,,,"fresh clone, empty build: make LEVE
 drc-1-tile,tile,e934752,drc,,,,,0,,,"seeded DRC draws 1 and 2 plus the default draw on the recovered tile: 59 of 72 windows, every draw passed; 13 not run"
 release-1.1-top-eco,top,5ea3e12,eco,0.0,0.0,11.7,,0,,31718,"signoff run --release gridder_eco: SIGNOFF PASS, 31 checks, lock, levels and record pass; setup +56.9, hold +11.7, 261.7 mW"
 make-signoff-4,both,adaadd3,eco,0.0,0.0,10.2,,0,,25264,"make signoff on a fresh clone, cached layouts: all 15 steps passed; gridder_tile 27, gridder_tile_eco 28, gridder 29, gridder_eco 30 checks, all SIGNOFF PASS with lock; figures equal make-signoff-3; flat setup +15.4, hold +10.6; scan-top passes"
+release-1.1-tile-eco-2,tile,492f045,eco,0.0,0.0,10.2,,0,,25264,"signoff run --release gridder_tile_eco after the passing make signoff: SIGNOFF PASS, 29 checks, lock and record pass; figures equal make-signoff-4"
+release-1.1-top-eco-2,top,492f045,eco,0.0,0.0,11.7,,0,,31718,"signoff run --release gridder_eco after the passing make signoff: SIGNOFF PASS, 31 checks, lock, levels and record pass; figures equal make-signoff-4"
