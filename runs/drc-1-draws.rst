@@ -14,25 +14,38 @@ window could be placed. The tables that it writes are copied under
 Released tile
 -------------
 
-Two seeded draws ran on the released tile at ``-j 3``, beside the default
-draws of ``make signoff`` and of the release run, before the draws had to
-stop for the top's release run:
+Fifteen seeded draws ran on the released tile at ``-j 3``, seeds 1 to 3
+beside the first ``make signoff`` of 1.1 and seeds 4 to 15 beside the
+passing one and the release runs. Seed 15 reached the last window, and
+``make drc-draws`` stopped there:
 
 .. code-block:: text
 
    gridder_tile_eco: layout build/tile/eco/gridder_tile.gds (f18ee0e5), die 59.994 x 119.880 um, 6 x 12 windows of 9.999 x 9.990 um
-   
-   draw                                 seed    drc  windows   new  covered  total  covered %
-   build/drc/gridder_tile_eco-seed1        1   pass       36    36       36     72       50.0
-   build/drc/gridder_tile_eco-seed2        2   pass       36    15       51     72       70.8
-   build/signoff/tile-eco            default   pass       36     8       59     72       81.9
-   build/signoff/release-tile-eco    default   pass       36     0       59     72       81.9
-   
-   covered 59 of 72 windows (81.9%), 59 of the 72 that hold layout; 13 not run
-   not run: 0,0 3,0 4,0 4,1 4,3 0,4 1,4 2,4 0,5 2,8 5,10 2,11 4,11
 
-Every draw passed. The default draw is the same in every run. Thirteen
-windows were not run.
+   draw                                  seed    drc  windows   new  covered  total  covered %
+   build/drc/gridder_tile_eco-seed1         1   pass       36    36       36     72       50.0
+   build/drc/gridder_tile_eco-seed2         2   pass       36    15       51     72       70.8
+   build/drc/gridder_tile_eco-seed3         3   pass       36     9       60     72       83.3
+   build/drc/gridder_tile_eco-seed4         4   pass       36     3       63     72       87.5
+   build/drc/gridder_tile_eco-seed5         5   pass       36     2       65     72       90.3
+   build/drc/gridder_tile_eco-seed6         6   pass       36     2       67     72       93.1
+   build/drc/gridder_tile_eco-seed7         7   pass       36     1       68     72       94.4
+   build/drc/gridder_tile_eco-seed8         8   pass       36     0       68     72       94.4
+   build/drc/gridder_tile_eco-seed9         9   pass       36     1       69     72       95.8
+   build/drc/gridder_tile_eco-seed10       10   pass       36     0       69     72       95.8
+   build/drc/gridder_tile_eco-seed11       11   pass       36     2       71     72       98.6
+   build/drc/gridder_tile_eco-seed12       12   pass       36     0       71     72       98.6
+   build/drc/gridder_tile_eco-seed13       13   pass       36     0       71     72       98.6
+   build/drc/gridder_tile_eco-seed14       14   pass       36     0       71     72       98.6
+   build/drc/gridder_tile_eco-seed15       15   pass       36     1       72     72      100.0
+
+   covered 72 of 72 windows (100.0%), 72 of the 72 that hold layout; 0 not run
+
+Every window of the released tile has been checked, and every draw
+passed. The last window was the corner 0,11, as in the first series below;
+the default draws of ``make signoff`` and the release run, which are the
+same draw, add none. Seeds 4 to 15 took 13 to 21 minutes each at ``-j 3``.
 
 Released top
 ------------
