@@ -129,7 +129,7 @@ Before and after
      - 1.100% / 1.12% and 0.99%
    * - DRC windows checked, tile / top
      - 36 / 292 (one draw)
-     - 72 of 72 / 279 of 1,214 with layout
+     - 72 of 72 / 625 of 1,214 with layout
 
 Goals of the release: the recovered tile's power (at most 8.74 mW) is met
 at 8.415 mW. Its placed cells (at most 25,076) are missed at 25,264, and

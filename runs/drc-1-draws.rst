@@ -50,26 +50,43 @@ same draw, add none. Seeds 4 to 15 took 13 to 21 minutes each at ``-j 3``.
 Released top
 ------------
 
-No seeded draw ran on the released top. A draw there took 37 minutes at
-``-j 12`` in release 1.0, and at about a fifth of the windows a draw, with
-the overlap seen on the tile, covering every window would take some 30
-draws, far over the four hours that were set aside. The default draw of
-``make signoff`` gives:
+Five seeded draws ran on the released top after the release runs: seed 1
+at ``-j 11`` in 30 minutes, seeds 2 to 5 at ``-j 14`` in 22 to 24 minutes
+each. ``make drc-draws`` stopped before seed 6, as its budget of 100
+minutes for this series was nearly spent. The table adds the default draw of
+``make signoff``, which is the draw of every run without a seed:
 
 .. code-block:: text
 
    gridder_eco: layout build/top/eco/gridder.gds (097b969b), die 556.578 x 258.660 um, 56 x 26 windows of 9.939 x 9.948 um
-   
-   draw                      seed    drc  windows   new  covered  total  covered %
-   build/signoff/top-eco  default   pass      279   279      279   1456       19.2
-   
-   242 windows lie inside the notch's placement blockage and hold no layout; the 13 drawn there can't be placed and are not counted
-   covered 279 of 1456 windows (19.2%), 279 of the 1214 that hold layout; 935 not run
+
+   draw                            seed    drc  windows   new  covered  total  covered %
+   build/drc/gridder_eco-seed1        1   pass      276   276      276   1456       19.0
+   build/drc/gridder_eco-seed2        2   pass      279   110      386   1456       26.5
+   build/drc/gridder_eco-seed3        3   pass      279    78      464   1456       31.9
+   build/drc/gridder_eco-seed4        4   pass      285    70      534   1456       36.7
+   build/drc/gridder_eco-seed5        5   pass      282    49      583   1456       40.0
+   build/signoff/top-eco        default   pass      279    42      625   1456       42.9
+
+   242 windows lie inside the notch's placement blockage and hold no layout; the 72 drawn there can't be placed and are not counted
+   covered 625 of 1456 windows (42.9%), 625 of the 1214 that hold layout; 589 not run
    not run: the windows marked not-run in gridder_eco.windows.txt
 
-The 935 windows with layout that no draw reached are listed as not-run in
-``runs/drc-1/gridder_eco.windows.txt``. The windows inside the notch hold
-only its placement blockage.
+Every draw passed. 625 of the 1,214 windows that hold layout have been
+checked (51.5%), and 589 have not been run; they are marked not-run in
+``runs/drc-1/gridder_eco.windows.txt``. The draws overlap more with each
+seed: seed 2 added 110 new windows and seed 5 only 49, so covering the
+last windows would take far more than the four hours set aside, and the
+draws stopped there. The windows inside the notch hold only its placement
+blockage.
+
+The first call of this series stopped after seed 1 and said that every
+window was covered. ``flow/common/drc_draws.sh`` tested for windows left
+with ``awk | grep -q`` under ``pipefail``; grep stopped at the first line,
+awk's next write broke the pipe, and the failed pipeline read as no window
+left. The tile's short list never filled the pipe, so it had not shown.
+The script now counts the windows in awk alone (``1e3c464``), and the
+series above ran with it.
 
 A first series of 15 tile draws, all passing, ran on a tile whose outline
 was later restored to 1.0's (``runs/tile-14-recovery.rst``, "The frozen
