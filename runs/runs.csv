@@ -67,3 +67,4 @@ release-1.1-tile-eco-2,tile,492f045,eco,0.0,0.0,10.2,,0,,25264,"signoff run --re
 release-1.1-top-eco-2,top,492f045,eco,0.0,0.0,11.7,,0,,31718,"signoff run --release gridder_eco after the passing make signoff: SIGNOFF PASS, 31 checks, lock, levels and record pass; figures equal make-signoff-4"
 drc-1-tile-2,tile,a5bb996,drc,,,,,0,,,"seeded DRC draws 1 to 15 on the recovered tile: all 72 windows covered, the last at seed 15; every draw passed"
 drc-1-top,top,1e3c464,drc,,,,,0,,,"seeded DRC draws 1 to 5 plus the default draw on the recovered top: 625 of the 1214 windows with layout, every draw passed; 589 not run"
+ci-705cfe3,both,705cfe3,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: make ci 6 passed, 0 failed, 553 s"
