@@ -319,3 +319,69 @@ before the address decode, so a write sampled at one edge lands in its
 coefficient at the next. Index values 5 to 7 decode to no register. The
 other registers with an enable are data stages, whose gates come from
 synthesis.
+
+Spare cells
+-----------
+
+From release 1.2 the tile holds spare cells, so that a later change of
+function can be made in metal alone. They are placed in groups of 14 cells,
+all RVT and at the x1 sizes, since the fractional sizes are kept out of the
+flow (``DONT_USE_CELLS``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Serves as
+   * - ``INVx1``
+     - 2
+     - an inversion
+   * - ``BUFx2``
+     - 1
+     - a repeater or a second load
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gates of control logic
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - and-or terms, or a NOR2 or NAND2 with two inputs joined
+   * - ``AOI22x1``
+     - 1
+     - a two-input multiplexer with one inverter
+   * - ``XNOR2x1``
+     - 1
+     - a comparison or a controlled inversion
+   * - ``SDFHx1``
+     - 2
+     - a new register or a register stage
+   * - ``TIELOx1``
+     - 1
+     - the tie of every data input of the group
+
+The group count follows from about 1% of the placed cells. The recovered tile
+holds 25,355 cells besides the spares, so 253 cells or 18 groups (252 cells)
+are placed. The groups are placed after the first global placement, at the
+centres of a k-means clustering of the placed cells: 14 groups over all
+cells, 2 over the sequencer's registers and 2 over the coefficient registers,
+where a change of function is most likely. Each group takes two rows, is
+placed at the free site nearest its centre and is then held (``FIRM``), so
+the later placement and the legalizer work round it.
+
+On the recovered tile the mean distance from a cell to its nearest group is
+9.7 um, along x and y, and the largest is 29.8 um, for a port buffer on the
+south edge. Over that distance the wire has 0.96 kOhm and 5.2 fF by the
+platform's estimate, so its own delay is 2.5 ps. An x1 spare gate charges it
+in about 53 ps at SS, 33 ps more than into a single nearby input. A change
+therefore pays about 36 ps, or 4% of the 889 ps period, to reach the
+farthest logic from its nearest group.
+
+The 36 spare flops are clocked from the ungated ``clk_core`` in the base, so
+the clock tree already holds them, with ``SE`` on ``scan_en`` and ``D`` tied
+low. The chains take them by place like any other scan flop, and hold 1,035
+flops each. The gates and the tie cells are set dont-touch, so no repair
+sizes or removes them, and the leakage recovery moves only LVT and SLVT
+cells. The flops are left free, because the tree builder stops on a
+dont-touch sink. ``make LEVEL=tile spares`` checks after the flow that every
+spare is present in its own cell and still held, and reports the spares that
+a change has used (``build/tile/eco/reports/spares.txt``).

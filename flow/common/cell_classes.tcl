@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. common stage.tcl]
 # cells of a block by the step that made them, from instance names
 # and masters; taps, fill and macros are left out, as in the stage figures
 read_db [setting STAGE_INPUT]
-set order {flops logic clock_gates clock_buffers port_buffers repeaters restructured hold_buffers scan_buffers ties}
+set order {spares flops logic clock_gates clock_buffers port_buffers repeaters restructured hold_buffers scan_buffers ties}
 set counts [dict create]
 foreach class $order {
   dict set counts $class 0
@@ -16,7 +16,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set name [$inst getName]
   set cell [$master getName]
-  if {[string match TIE* $cell]} {
+  if {[string match spare_* $name]} {
+    set class spares
+  } elseif {[string match TIE* $cell]} {
     set class ties
   } elseif {[string match ICG* $cell]} {
     set class clock_gates

@@ -211,3 +211,13 @@ $(BUILD)/eco/reports/cell_classes.txt: $(ECO).odb $(SCRIPTS)
 
 .PHONY: cell-classes
 cell-classes: $(REPORTS)/cell_classes.txt $(BUILD)/eco/reports/cell_classes.txt
+
+# spare groups of the finished and of the recovered block, which fail on a
+# spare that is missing, changed or moved
+$(REPORTS)/spares.txt: $(FINAL).odb $(SCRIPTS)
+	STAGE_INPUT=$< SPARE_REPORT=$@ $(PNR_SHELL) $(LOGS)/spares.log flow/common/spares_report.tcl
+$(BUILD)/eco/reports/spares.txt: $(ECO).odb $(SCRIPTS)
+	STAGE_INPUT=$< SPARE_REPORT=$@ $(PNR_SHELL) $(LOGS)/eco_spares.log flow/common/spares_report.tcl
+
+.PHONY: spares
+spares: $(REPORTS)/spares.txt $(BUILD)/eco/reports/spares.txt

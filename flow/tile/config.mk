@@ -41,8 +41,16 @@ scan_SCRIPTS  = flow/common/scan.tcl
 
 # placement
 PLACE_DENSITY   = 0.66
-global_SETTINGS = PLACE_DENSITY SCAN_CHAINS TOOL_HOOKS
-global_SCRIPTS  = flow/common/scan.tcl $(wildcard $(TOOL_HOOKS)/tile_global.tcl)
+global_SETTINGS = PLACE_DENSITY SCAN_CHAINS TOOL_HOOKS $(SPARE_SETTINGS)
+global_SCRIPTS  = flow/common/scan.tcl flow/common/spares.tcl $(wildcard $(TOOL_HOOKS)/tile_global.tcl)
+
+# spare cells, about 1% of the placed cells in groups of 14 (doc/tile.rst)
+SPARE_CELLS    = INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+  NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R \
+  AOI22x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+SPARE_GROUPS   = *:14:clk_core u_sequencer.*:2:clk_core u_coefficients.*:2:clk_core
+SPARE_SETTINGS = SPARE_CELLS SPARE_TIE_CELL SPARE_GROUPS
 detail_SETTINGS =
 detail_SCRIPTS  = flow/common/scan.tcl
 

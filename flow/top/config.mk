@@ -75,8 +75,20 @@ MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 PLACE_DENSITY     = 0.55
 global_SETTINGS   = $(top_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SCAN_EXCLUDE \
-  ROUTING_LAYER_ADJUSTMENT TOOL_HOOKS
-global_SCRIPTS    = $(top_SCRIPTS) flow/common/scan.tcl flow/top/chains.tcl $(wildcard $(TOOL_HOOKS)/top_global.tcl)
+  ROUTING_LAYER_ADJUSTMENT TOOL_HOOKS $(SPARE_SETTINGS)
+global_SCRIPTS    = $(top_SCRIPTS) flow/common/scan.tcl flow/top/chains.tcl flow/common/spares.tcl \
+  $(wildcard $(TOOL_HOOKS)/top_global.tcl)
+
+# spare cells, about 1% of the placed cells in groups of 14, denser at the
+# control logic, with one group on clk_reg beside the register port
+# (doc/top.rst)
+SPARE_CELLS    = INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+  NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R \
+  AOI22x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+SPARE_GROUPS   = *:14:clk_core u_reg_core.*:4:clk_core u_dispatcher.*:1:clk_core \
+  u_drain_chain.*:1:clk_core u_bank*:2:clk_core u_reg_port.*:1:clk_reg
+SPARE_SETTINGS = SPARE_CELLS SPARE_TIE_CELL SPARE_GROUPS
 
 # detailed placement, with a buffer at every port
 BANK_GATE_SETBACK = 2.0

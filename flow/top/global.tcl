@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] chains.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 
 open_top_stage
 set hook [file join [setting TOOL_HOOKS] top_global.tcl]
@@ -18,7 +19,9 @@ foreach {layers adjustment} [setting ROUTING_LAYER_ADJUSTMENT] {
 set density [setting PLACE_DENSITY]
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 
-# a first placement gives the flops their places for the chains
+# a first placement gives the flops their places for the chains, and the
+# logic its places for the spare groups
+spare_insert
 set tiles [lsort -command {apply {{a b} {expr {[tile_number $a] - [tile_number $b]}}}} [instances_of $tile_master]]
 top_scan_stitch $tiles [setting STAGE_OUTPUT].chains
 global_placement -incremental -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
