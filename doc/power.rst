@@ -74,7 +74,10 @@ Cells of the tile
 -----------------
 
 Counted by ``make LEVEL=tile cell-classes`` on the recovered tile, by the
-step that made each cell; taps and fill are left out.
+step that made each cell; taps and fill are left out. The 1.2 figures are
+from the build of commit ``2ce835c`` (``runs/tile-15-spares.rst``). Spare
+cells are a class of their own and stay out of the total, which is the
+figure compared with the specification's cell count.
 
 .. list-table::
    :header-rows: 1
@@ -82,47 +85,63 @@ step that made each cell; taps and fill are left out.
    * - Class
      - 1.0
      - 1.1
+     - 1.2
      - Made by
    * - Scan flops
+     - 4,104
      - 4,104
      - 4,104
      - synthesis, swapped for scan twins after the floorplan
    * - Logic
      - 19,245
      - 18,432
+     - 18,442
      - synthesis, resized by the repairs
    * - Restructured logic
      - 548
      - 314
+     - 210
      - timing repair
    * - Clock gates
      - 583
+     - 154
      - 154
      - synthesis on the enables, and 40 in the RTL
    * - Clock tree buffers
      - 96
      - 71
+     - 43
      - clock tree synthesis
    * - Port buffers
      - 670
      - 678
+     - 679
      - a buffer at every signal port
    * - Repeaters
      - 1,247
      - 834
+     - 828
      - slew, load and setup repair, and the tree of ``scan_en``
    * - Hold buffers
      - 1,365
      - 672
+     - 890
      - hold repair
    * - Scan buffers and ties
+     - 5
      - 5
      - 5
      - the ``scan_out`` buffers and one tie
    * - Total
      - 27,863
      - 25,264
+     - 25,355
      -
+   * - Spare cells
+     -
+     -
+     - 252
+     - the spare groups (:doc:`tile`), apart from the total
 
 Of the tile's 4,104 registers, 3,893 (94.9%) are behind clock gates in both
 releases: 6.7 registers a gate in 1.0 and 25.3 in 1.1. The 211 others have

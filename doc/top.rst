@@ -490,25 +490,82 @@ chains that are stitched through the top's flops after placement, and
 ``scan_out`` is tied low in the RTL. ``scan_en`` drives the test enable of
 every clock gate.
 
-Cells of the routed top
------------------------
+Spare cells
+-----------
 
-Synthesis gives the top 26,003 cells in release 1.1 (26,235 in 1.0), 74
-macros aside. The routed database holds 31,359 (30,972), counted without
-taps, fill and macros by ``make LEVEL=top cell-classes``, which reads the
-final database and sorts its cells by the step that made them. The 1.0
-figures are from run 17 (``runs/top-16-cell-classes.rst``), the 1.1 figures
-from run B (``runs/top-19-recovery.rst``).
+From release 1.2 the top holds spare cells for changes of function in metal
+alone, in groups of the same 14 cells as the tile's (:doc:`tile`, Spare
+cells). The routed top holds 31,812 cells besides the spares, so 1% is 318
+cells, and 23 groups (322 cells) are placed. The groups are placed after the
+first global placement at the centres of k-means clusterings of the placed
+cells:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 9 9 60
+
+   * - Cells clustered
+     - Groups
+     - Flops on
+   * - every cell
+     - 14
+     - ``clk_core``
+   * - the register block (``u_reg_core``)
+     - 4
+     - ``clk_core``
+   * - the dispatcher
+     - 1
+     - ``clk_core``
+   * - the drain chain
+     - 1
+     - ``clk_core``
+   * - the bank switches
+     - 2
+     - ``clk_core``
+   * - the register port (``u_reg_port``)
+     - 1
+     - ``clk_reg``
+
+The register block holds the status and the event counters, where a change
+of function is most likely, so it gets four groups. The group beside the
+register port has its flops on the ungated ``clk_reg`` for a change in that
+domain. Every other spare flop is on the ungated ``clk_core``. The spare
+flops join the chains by place and clock like the top's own flops, so the
+chains through the top hold 44 flops more, and chain 8 holds 66.
+
+On the recovered top the mean distance from a cell to its nearest group is
+25.2 um along x and y, and the largest is 109.1 um, for an SRAM clock gate
+at the pin edge of a bank column, where the channels hold little other
+logic. The clock tree's buffers are left out of that figure, since a change
+in metal keeps the tree. Over 109 um the wire has 3.5 kOhm and 18.9 fF by
+the platform's estimate, so its own delay is 33 ps. An x1 spare gate drives
+it in about 141 ps at SS, and the group's ``BUFx2`` in about 89 ps. A change
+that reaches the farthest logic therefore pays up to about 150 ps, 17% of
+the 889 ps period, and a change at the register block, whose four groups
+lie among its registers, pays little.
+
+Cells of the routed top
+-----------------------
+
+Synthesis gives the top 26,003 cells in releases 1.1 and 1.2 (26,235 in
+1.0), 74 macros aside. The routed database holds 31,359 in 1.1 (30,972 in
+1.0) and 31,812 in 1.2 besides its 322 spare cells, counted without taps,
+fill and macros by ``make LEVEL=top cell-classes``, which reads the final
+database and sorts its cells by the step that made them. The 1.0 figures are
+from run 17 (``runs/top-16-cell-classes.rst``), the 1.1 figures from run B
+(``runs/top-19-recovery.rst``) and the 1.2 figures from the build of commit
+``2ce835c`` (``runs/top-22-spares.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 9 9 51
 
    * - Class
      - 1.0
      - 1.1
+     - 1.2
      - Cause
    * - Flops
+     - 5,980
      - 5,980
      - 5,980
      - Synthesis. Each is swapped for its scan twin after the floorplan,
@@ -516,44 +573,58 @@ from run B (``runs/top-19-recovery.rst``).
    * - Logic
      - 18,460
      - 18,785
+     - 18,793
      - Synthesis, with gates that the repairs resized
    * - Restructured logic
      - 847
      - 42
+     - 444
      - Gates that timing repair rebuilt in place of synthesized ones
    * - Clock gates
+     - 868
      - 868
      - 868
      - Synthesis on data enables, and one gate for each SRAM clock pin
    * - Clock tree buffers
      - 456
      - 337
+     - 438
      - Two trees, the branches that hang the SRAM clocks at their targets,
        and the ``clk_reg`` tree
    * - Port buffers
      - 287
      - 288
+     - 287
      - One buffer at every signal input and output, so that the budgets
        see one known cell at each port
    * - Repeaters
      - 2,619
      - 2,822
+     - 2,515
      - Slew and load limits on nets across the die, which is 557 um wide,
        among them the tree of ``scan_en``, which reaches 6,836 pins
    * - Hold buffers
      - 1,373
      - 2,156
+     - 2,407
      - Paths from the tiles into the banks and the shift paths. In 1.1 the
        repair may take the library's hold buffers, mostly the smallest
        (``HB1xp67``), which take 0.07 mW in all.
    * - Scan
      - 4
      - 3
+     - 2
      - Buffers at the chain outputs
    * - Ties
      - 78
      - 78
+     - 78
      - Constant inputs of the SRAMs
+   * - Spare cells
+     -
+     -
+     - 322
+     - The spare groups (Spare cells above), apart from the total
 
 Two classes had causes in the flow and were removed there before 1.0.
 Buffers against crosstalk, which the router adds unless told not to and

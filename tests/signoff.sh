@@ -66,5 +66,8 @@ step reset tests/reset/run.sh
 rm -f build/tile/eco/gridder_tile.vt_counts.txt build/top/eco/gridder.vt_counts.txt
 step vt-tile make LEVEL=tile vt-counts
 step vt-top make LEVEL=top vt-counts
+rm -f build/tile/eco/reports/spares.txt build/top/eco/reports/spares.txt
+step spares-tile make LEVEL=tile spares
+step spares-top make LEVEL=top spares
 
 summary

@@ -83,13 +83,14 @@ for {set group 0} {$group < $groups} {incr group} {
     [ord::dbu_to_microns [lindex $centre 1]] [llength $used] [llength $free] [expr {[llength $used] ? [join $used ,] : "-"}]]
 }
 
-# distance from each logic cell to the nearest group, along x and y
+# distance from each logic cell to the nearest group, along x and y; the
+# clock tree's buffers are left out, since a change in metal keeps the tree
 set farthest 0
 set farthest_cell ""
 set sum 0.0
 set logic 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+  if {[[$inst getMaster] getType] ne "CORE" || [regexp {^(spare_|clkbuf|sram_clock)} [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
