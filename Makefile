@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/common/platform.mk
 include flow/$(LEVEL)/config.mk
 include flow/common/level.mk
+include $(wildcard flow/$(LEVEL)/eco.mk)
 
 .DEFAULT_GOAL := all
 
@@ -59,6 +60,37 @@ scan-test:
 	SIMULATE="$(SIMULATE)" tests/scan/run.sh top
 reset-test:
 	SIMULATE="$(SIMULATE)" tests/reset/run.sh
+
+# release 1.2.1, STATUS.SATURATED: the patches of eco/saturated applied to
+# copies of the frozen rtl/, model/ and tb/, made again when the content of a
+# patch or of a frozen file changes, and the patched bench on that copy
+SATURATED_PATCHES = eco/saturated/rtl.patch eco/saturated/tb.patch
+SATURATED_SRC = build/saturated/src
+
+build/saturated/sources.sum: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(SATURATED_PATCHES) $$(find rtl model tb -type f | sort) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# a patch fails on a rejected hunk, and here also on a shifted one
+$(SATURATED_SRC)/stamp: build/saturated/sources.sum
+	rm -rf $(SATURATED_SRC)
+	mkdir -p $(SATURATED_SRC)
+	cp -r rtl model tb $(SATURATED_SRC)/
+	for patch_file in $(SATURATED_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --fuzz=0 --forward --reject-file=- \
+	    -d $(SATURATED_SRC) -i $(CURDIR)/$$patch_file | tee build/saturated/patch.log; \
+	  if grep -q offset build/saturated/patch.log; then echo "$$patch_file applies only at an offset"; exit 1; fi; \
+	done
+	cp $< $@
+
+.PHONY: saturated-sources saturated-bench
+saturated-sources: $(SATURATED_SRC)/stamp
+
+# the bench reads its inputs from tests/ beside its tb/
+saturated-bench: $(SATURATED_SRC)/stamp
+	ln -sfn $(CURDIR)/tests $(SATURATED_SRC)/tests
+	OUT=$(CURDIR)/build/saturated/bench $(SATURATED_SRC)/tb/run_bench.sh
 
 # drc over seeded draws, outside CI
 DRC_SEEDS_TILE ?= 1 2 3 4 5 6 7 8 9 10 11 12

@@ -275,8 +275,13 @@ normally.
      - Bit 0 ``CLEAR_DONE``: the bank clear after the last core reset has
        finished. Bit 1 ``STAGING_EMPTY``: both staging buffers are empty.
        Bit 2 ``DRAIN_IDLE``: no subgrid is queued or draining and the output
-       FIFO is empty. Bits 15:8 ``TILE_IDLE``: tile ``t`` holds no visibility
-       and no update in flight, and all its credits have returned.
+       FIFO is empty. Bit 3 ``SATURATED``, from release 1.2.1: a
+       ``SAT_COUNT`` has counted a saturated component since the last
+       ``CLEAR_COUNTS`` write or core reset. It is set at the ``clk_core``
+       edge at which that counter counts, and stays set when a counter
+       wraps to 0. A register port reset alone leaves it. Bits 15:8
+       ``TILE_IDLE``: tile ``t`` holds no visibility and no update in
+       flight, and all its credits have returned.
    * - 0x00C
      - ``PARAMS``
      - RO
@@ -332,7 +337,8 @@ Requests that meet
      - The later access wins. Accesses are performed in the order of their
        handshakes.
    * - ``CLEAR_COUNTS`` in the cycle of an event
-     - The clear wins and the event is not counted.
+     - The clear wins and the event is not counted. A saturation in that
+       cycle leaves ``SATURATED`` at 0.
    * - Counter read while the counter moves
      - The value at the ``clk_core`` edge at which the read is performed.
    * - Visibility for a tile whose other copy is still draining

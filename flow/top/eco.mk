@@ -1,0 +1,51 @@
+# metal-only change of function on the recovered top (release 1.2.1): the
+# patched sources, their synthesis, the change made from spare cells on the
+# routed database, its stream, parasitics, views and proof
+SATURATED_SOURCES = build/saturated/src
+SATURATED_BUILD   = build/top/saturated
+SATURATED         = $(SATURATED_BUILD)/$(DESIGN_NAME)
+SATURATED_FILES   = $(patsubst rtl/%,$(SATURATED_SOURCES)/rtl/%,$(VERILOG_FILES))
+
+# synthesis of the patched RTL, the reference of the proof and of sign-off
+$(SATURATED_BUILD)/synth/1_synth.v: $(SATURATED_SOURCES)/stamp tools/synth.tcl $(ADDITIONAL_LIBS) $(SDC_FILE)
+	mkdir -p $(dir $@)
+	RESULTS_DIR=$(dir $@) REPORTS_DIR=$(dir $@) VERILOG_FILES="$(SATURATED_FILES)" $(SYNTHESIZE) 2>&1 | tee $(LOGS)/saturated_synth.log
+
+$(eval $(call stamp,saturated,flow/top/eco/saturated.tcl flow/top/setup.tcl flow/top/chains.tcl flow/common/scan.tcl \
+  $(LAYOUT_FILES) $(ECO).odb $(ECO_TILE_LIBS),$(saturated_SETTINGS)))
+
+$(SATURATED).odb: $(STAMPS)/saturated.sum | $(LOGS)
+	mkdir -p $(dir $@)reports
+	STAGE_INPUT=$(ECO).odb STAGE_OUTPUT=$(SATURATED) REPORTS_DIR=$(dir $@)reports \
+	  $(ECO_TIMING) $(PNR_SHELL) $(LOGS)/saturated.log flow/top/eco/saturated.tcl
+
+$(SATURATED).gds: $(SATURATED).odb $(SCRIPTS) $(ECO_GDS_INPUTS) $(KLAYOUT_TECH) $(CELL_GDS)
+	$(KLAYOUT) -r $(ECO_GDS_SCRIPT) -rd design=$(DESIGN_NAME) -rd def_file=$(SATURATED).def \
+	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  $(ECO_GDS_ARGS) -rd out=$@ 2>&1 | tee $(LOGS)/saturated_gds.log
+
+SATURATED_VIEWS = $(SATURATED_BUILD)/views/$(DESIGN_NAME)
+$(SATURATED_VIEWS)_%.lib: $(SATURATED).odb $(SCRIPTS) $(SATURATED).rc.spef
+	mkdir -p $(dir $@)
+	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_LIBRARY=$@ REPORTS_DIR=$(SATURATED_BUILD)/reports $(ECO_TIMING) \
+	  VIEW_SPEF=$(SATURATED).rc.spef $(PNR_SHELL) $(LOGS)/saturated_views_$*.log flow/top/views.tcl
+
+$(SATURATED_BUILD)/reports/$(DESIGN_NAME).rc.metrics: $(SATURATED).odb $(SATURATED).rc.spef $(SCRIPTS)
+	STAGE_INPUT=$(SATURATED).odb STAGE_SPEF=$(SATURATED).rc.spef STAGE_OUTPUT=$(SATURATED) \
+	  REPORTS_DIR=$(SATURATED_BUILD)/reports $(ECO_TIMING) $(PNR_SHELL) $(LOGS)/timing_saturated.log flow/top/timing.tcl
+
+$(SATURATED_BUILD)/reports/spares.txt: $(SATURATED).odb $(SCRIPTS)
+	STAGE_INPUT=$< SPARE_REPORT=$@ $(PNR_SHELL) $(LOGS)/saturated_spares.log flow/common/spares_report.tcl
+
+# the changed netlist proved equal to the patched RTL
+$(SATURATED_BUILD)/equiv.pass: $(SATURATED).v $(SATURATED_BUILD)/synth/1_synth.v tools/equiv.sh tools/drop_ports.py
+	VERILOG_FILES="$(SATURATED_FILES)" $(EQUIVALENCE) $< $(SATURATED_BUILD)/synth/1_synth.stages \
+	  $(SATURATED_BUILD)/equiv 2>&1 | tee $(LOGS)/equiv_saturated.log
+	touch $@
+
+.PHONY: saturated saturated-synth saturated-views saturated-equiv
+saturated-synth: $(SATURATED_BUILD)/synth/1_synth.v
+saturated: $(SATURATED).odb $(SATURATED).gds $(SATURATED_BUILD)/reports/$(DESIGN_NAME).rc.metrics \
+  $(SATURATED_BUILD)/reports/spares.txt
+saturated-views: $(foreach corner,slow fast typical,$(SATURATED_VIEWS)_$(corner).lib)
+saturated-equiv: $(SATURATED_BUILD)/equiv.pass
