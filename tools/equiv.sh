@@ -42,6 +42,8 @@ cp -r "$stages" "$work/in/stages"
 quote() { local out=() item; for item in "$@"; do out+=("'$item'"); done; local IFS=,; echo "[${out[*]}]"; }
 constants=()
 for pair in ${EQUIV_CONSTANTS:-}; do constants+=("${pair%%=*}: ${pair#*=}"); done
+resets=()
+for pair in ${EQUIV_RESETS:-}; do resets+=("${pair%%=*}: ${pair#*=}"); done
 clocks=(${EQUIV_CLOCKS})
 
 {
@@ -57,6 +59,7 @@ clocks=(${EQUIV_CLOCKS})
   echo "clock: $(quote "${clocks[@]}")"
   if [ ${#clocks[@]} -gt 1 ]; then echo "control_rule: off"; fi
   if [ ${#constants[@]} -gt 0 ]; then (IFS=,; echo "constants: {${constants[*]}}"); fi
+  if [ ${#resets[@]} -gt 0 ]; then (IFS=,; echo "reset: {${resets[*]}}"); echo "reset_cycles: ${EQUIV_RESET_CYCLES:-4}"; fi
   echo "hints: ['in/stages']"
   echo "threads: ${THREADS:-1}"
   echo "budget_wall_s: ${EQUIV_WALL_S:-3600}"
