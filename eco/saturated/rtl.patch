@@ -5,7 +5,7 @@
    logic [31:0] counter_value;
    logic [31:0] status_word;
 +  logic        saturated_q;
-+  logic        sat_any_q;
++  logic [7:0]  sat_any_q;
  
    logic [7:0]                     vis_q;
    logic [7:0]                     post_q;
@@ -18,19 +18,21 @@
  
    // counters
    always_ff @(posedge clk) begin
-@@ -204,6 +206,26 @@
+@@ -204,6 +206,28 @@
      end
    end
  
-+  // any saturation counted since the last clear. sat_any_q is high exactly
-+  // when sat_q is non-zero. It is registered from the counts' inputs, so the
-+  // OR loads none of the count registers, whose paths into the counters are
-+  // tight.
++  // any saturation counted since the last clear. sat_any_q[t] is high
++  // exactly when sat_q[t] is non-zero. It is registered from the counts'
++  // inputs, so the OR loads none of the count registers, whose paths into
++  // the counters are tight.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      sat_any_q <= 1'b0;
++      sat_any_q <= '0;
 +    end else begin
-+      sat_any_q <= |stat_sat;
++      for (int t = 0; t < 8; t++) begin
++        sat_any_q[t] <= |stat_sat[t];
++      end
 +    end
 +  end
 +
@@ -38,7 +40,7 @@
 +    if (!rst_n || clear_counts) begin
 +      saturated_q <= 1'b0;
 +    end else begin
-+      saturated_q <= saturated_q | sat_any_q;
++      saturated_q <= saturated_q | (|sat_any_q);
 +    end
 +  end
 +

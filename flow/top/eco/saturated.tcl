@@ -79,8 +79,79 @@ proc cone_nets {net depth} {
   return $nets
 }
 
+proc cone_depths {net depth {level 0}} {
+  set depths [list $level]
+  if {$depth == 0} {
+    return $depths
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+    return $depths
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend depths {*}[cone_depths [$iterm getNet] [expr {$depth - 1}] [expr {$level + 1}]]
+    }
+  }
+  return $depths
+}
+
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# the value that a net's driver pin takes under case analysis gives the
+# value of a D pin, or "" where that is not decided
+proc decided {net value dpin {other ""} {other_value ""}} {
+  set probe [get_pins [pin_name [$net getFirstOutput]]]
+  set_case_analysis $value $probe
+  if {$other ne ""} {
+    set other_probe [get_pins [pin_name [$other getFirstOutput]]]
+    set_case_analysis $other_value $other_probe
+  }
+  set result [sta::pin_sim_logic_value [get_pins [pin_name $dpin]]]
+  unset_case_analysis $probe
+  if {$other ne ""} {
+    unset_case_analysis $other_probe
+  }
+  return [expr {$result in {0 1} ? $result : ""}]
+}
+
+# the one root that the next-state cones of some registers share, as the
+# net in the first register's cone, with the level that clears that register
+proc common_clear {flops depth} {
+  set roots {}
+  foreach flop $flops {
+    set found [dict create]
+    foreach net [cone_nets [[$flop findITerm D] getNet] $depth] {
+      lassign [net_root $net] root inversions
+      dict set found [$root getName] $net
+    }
+    lappend roots $found
+  }
+  set common {}
+  dict for {name net} [lindex $roots 0] {
+    set everywhere 1
+    foreach found [lrange $roots 1 end] {
+      if {![dict exists $found $name]} {
+        set everywhere 0
+      }
+    }
+    if {$everywhere} {
+      lappend common $net
+    }
+  }
+  if {[llength $common] != 1} {
+    error "eco: [llength $common] nets common to the cones of [[lindex $flops 0] getName] and the others"
+  }
+  set net [lindex $common 0]
+  set d [[lindex $flops 0] findITerm D]
+  foreach value {1 0} {
+    if {[decided $net $value $d] eq "0"} {
+      return [list $net $value]
+    }
+  }
+  error "eco: the net [$net getName] does not clear [[lindex $flops 0] getName]"
 }
 
 # the logic that the change joins
@@ -97,43 +168,58 @@ puts "eco: joins [llength $counts] saturation count registers, [$status getName]
 # netlist. It is the one root that the next-state cones of counters in
 # different tiles and kinds share, and its polarity is read from case
 # analysis at one counter's D pin.
-set roots {}
-foreach pattern {{u_reg_core.counter\[0\]\[3\]\[0\]*} {u_reg_core.counter\[5\]\[1\]\[17\]*} {u_reg_core.counter\[7\]\[2\]\[31\]*}} {
-  set found [dict create]
-  set flop [register $pattern]
-  foreach net [cone_nets [[$flop findITerm D] getNet] 4] {
-    lassign [net_root $net] root inversions
-    dict set found [$root getName] [list $root $net]
-  }
-  lappend roots $found
-}
-set common_roots {}
-dict for {name entry} [lindex $roots 0] {
-  if {[dict exists [lindex $roots 1] $name] && [dict exists [lindex $roots 2] $name]} {
-    lappend common_roots $entry
-  }
-}
-if {[llength $common_roots] != 1} {
-  error "eco: [llength $common_roots] nets common_roots by the counters' cones: [lmap entry $common_roots {[lindex $entry 0] getName}]"
-}
-set counter [register {u_reg_core.counter\[0\]\[3\]\[0\]*}]
-set clear [lindex $common_roots 0 1]
-set probe [get_pins [pin_name [$clear getFirstOutput]]]
-set counter_d [get_pins [pin_name [$counter findITerm D]]]
-set clear_active ""
-foreach value {1 0} {
-  set_case_analysis $value $probe
-  set cleared [sta::pin_sim_logic_value $counter_d]
-  unset_case_analysis $probe
-  if {$cleared eq "0"} {
-    set clear_active $value
-    break
-  }
-}
-if {$clear_active eq ""} {
-  error "eco: the net [$clear getName] does not clear [$counter getName]"
-}
+set counters [lmap pattern {{u_reg_core.counter\[0\]\[3\]\[0\]*} {u_reg_core.counter\[5\]\[1\]\[17\]*} {u_reg_core.counter\[7\]\[2\]\[31\]*}} {register $pattern}]
+lassign [common_clear $counters 4] clear clear_active
 puts "eco: the counters' clear is [$clear getName], active [expr {$clear_active ? "high" : "low"}]"
+
+# The counts' inputs: each count register's D cone holds the core reset,
+# common to all 32, and the count bit from its slot, which the OR reads as
+# far upstream as it still decides D, past the hold buffers.
+lassign [common_clear $counts 6] reset reset_active
+puts "eco: the counts' reset is [$reset getName], active [expr {$reset_active ? "high" : "low"}]"
+# Each bit is read as far upstream as it still decides D, ahead of the reset
+# and the hold buffers, in whichever polarity the cone has it there.
+set leaves [dict create]
+set slot_resets [dict create]
+foreach flop $counts {
+  set d [$flop findITerm D]
+  set best ""
+  set best_depth -1
+  foreach net [cone_nets [$d getNet] 6] depth [cone_depths [$d getNet] 6] {
+    if {$depth <= $best_depth || [lindex [net_root $net] 0] eq [lindex [net_root $reset] 0]} {
+      continue
+    }
+    set high [decided $net 1 $d $reset [expr {!$reset_active}]]
+    set low [decided $net 0 $d $reset [expr {!$reset_active}]]
+    if {$high eq "" || $low eq "" || $high eq $low} {
+      continue
+    }
+    set best $net
+    set best_depth $depth
+    set best_inverted [expr {$high eq "0"}]
+  }
+  if {$best eq ""} {
+    error "eco: no count bit decides [$flop getName]"
+  }
+  puts "eco: [$flop getName] reads [$best getName], [expr {$best_inverted ? "inverted" : "true"}], $best_depth deep"
+  regexp {sat_q\\?\[(\d+)\\?\]} [$flop getName] -> bit
+  dict lappend leaves [expr {$bit / 4}] [list $best $best_inverted]
+
+  # the reset as this slot's count registers see it
+  if {![dict exists $slot_resets [expr {$bit / 4}]]} {
+    foreach net [cone_nets [$d getNet] 6] {
+      if {[lindex [net_root $net] 0] eq [lindex [net_root $reset] 0]} {
+        foreach value {1 0} {
+          if {[decided $net $value $d] eq "0"} {
+            dict set slot_resets [expr {$bit / 4}] [list $net $value]
+            break
+          }
+        }
+        break
+      }
+    }
+  }
+}
 
 # spare gates by the function that each can take: a NAND2 or NOR2 from an
 # and-or gate with its first two inputs joined, an inverter from an inverter
@@ -250,9 +336,10 @@ proc gate {role inputs} {
 }
 
 # OR of the 32 counts, a NOR2 and NAND2 tree whose pairs join the nearest
-# nodes first. It reads the count registers' D nets, one cycle ahead, into a
-# spare flop of its own, since a count register's QN already drives a tight
-# path into its counter and has no drive to spare for a long wire.
+# nodes first. It reads the count bits ahead of the count registers into a
+# spare flop of its own, since a count register's QN drives a tight path
+# into its counter, and the count register's D net comes late through the
+# reset and a hold buffer.
 proc pair_nearest {nets} {
   set pairs {}
   for {set i 0} {$i < [llength $nets]} {incr i} {
@@ -275,18 +362,53 @@ proc pair_nearest {nets} {
   return $result
 }
 
-set nodes [lmap flop $counts {[$flop findITerm D] getNet}]
-set role nor
-while {[llength $nodes] > 1} {
-  set nodes [lmap pair [pair_nearest $nodes] {gate $role $pair}]
-  set role [expr {$role eq "nand" ? "nor" : "nand"}]
+# A node is the OR of its bits, or inverted their NOR. Two ORs give a NOR
+# through a NOR2, two NORs an OR through a NAND2, and a node left over goes on
+# to the next level, or through an inverter where it is the last of its kind.
+# The result is the NOR of all.
+proc nor_tree {nodes} {
+  while {[llength $nodes] > 1} {
+    set next {}
+    set odd {}
+    foreach polarity {0 1} {
+      set nets [lmap node [lsearch -all -inline -index 1 $nodes $polarity] {lindex $node 0}]
+      if {[llength $nets] % 2} {
+        lappend odd [list [lindex $nets end] $polarity]
+        set nets [lrange $nets 0 end-1]
+      }
+      foreach pair [pair_nearest $nets] {
+        lappend next [list [gate [expr {$polarity ? "nand" : "nor"}] $pair] [expr {!$polarity}]]
+      }
+    }
+    if {[llength $odd] == 2} {
+      lassign [lindex $odd 1] net polarity
+      lset odd 1 [list [gate inv [list $net]] [expr {!$polarity}]]
+    }
+    set nodes [concat $next $odd]
+  }
+  lassign [lindex $nodes 0] net polarity
+  if {!$polarity} {
+    set net [gate inv [list $net]]
+  }
+  return $net
 }
-set any_next [gate inv [list [lindex $nodes 0]]]
-set any_flop [lindex [take_spare flop [centre_of_nets [list $any_next [[$status findITerm QN] getNet]]]] 0]
-move_pin [$any_flop findITerm D] $any_next
-set none [[$any_flop findITerm QN] getNet]
-touch $none
-puts "eco: the OR of the counts is registered in [$any_flop getName]"
+
+# Each slot's four bits are registered in a spare flop of their own, near
+# them, cleared by the reset as the counts are. The OR of the eight slots
+# then comes from flops alone.
+set slot_flags {}
+dict for {slot nodes} $leaves {
+  lassign [dict get $slot_resets $slot] slot_reset active
+  set reset_high [expr {$active ? $slot_reset : [gate inv [list $slot_reset]]}]
+  set next [gate nor [list [nor_tree $nodes] $reset_high]]
+  set flag [lindex [take_spare flop [centre_of_nets [list $next]]] 0]
+  move_pin [$flag findITerm D] $next
+  set flag_n [[$flag findITerm QN] getNet]
+  touch $flag_n
+  lappend slot_flags [list $flag_n 1]
+  puts "eco: slot $slot's counts are registered in [$flag getName]"
+}
+set none [nor_tree $slot_flags]
 
 # the bit: set by any count, held, and cleared by the counters' clear. The
 # flop's QN is the inverted bit, which the chain already carries.
