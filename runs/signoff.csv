@@ -58,18 +58,18 @@ gridder_tile,bench_short_runs_mvis_per_s,562.43
 gridder_tile,bench_small_mvis_per_s,130.18
 gridder_tile,bench_workload_end_ns,12712.7
 gridder_tile,bench_workload_start_ns,7250.7
-gridder_tile,cell_area_um2,4042.1
+gridder_tile,cell_area_um2,4070.15
 gridder_tile,core_area_um2,6808.22
 gridder_tile,die_area_um2,7192.08
 gridder_tile,excepted_endpoints,8
 gridder_tile,exceptions,3
-gridder_tile,hold_slack_ns,0.00717
+gridder_tile,hold_slack_ns,0.00696
 gridder_tile,period_ns,0.889
-gridder_tile,power_mw,8.65403
-gridder_tile,setup_slack_ns,0.032507
+gridder_tile,power_mw,8.62037
+gridder_tile,setup_slack_ns,0.029545
 gridder_tile,synth_cells,22990
-gridder_tile,timed_endpoints,21634
-gridder_tile,wire_length_um,122434
+gridder_tile,timed_endpoints,21742
+gridder_tile,wire_length_um,122641
 gridder_tile_eco,bench_cycles,9588
 gridder_tile_eco,bench_gaps_mvis_per_s,562.29
 gridder_tile_eco,bench_long_runs_mvis_per_s,293.54
@@ -81,15 +81,15 @@ gridder_tile_eco,bench_short_runs_mvis_per_s,562.43
 gridder_tile_eco,bench_small_mvis_per_s,130.18
 gridder_tile_eco,bench_workload_end_ns,12712.7
 gridder_tile_eco,bench_workload_start_ns,7250.7
-gridder_tile_eco,cell_area_um2,4042.1
+gridder_tile_eco,cell_area_um2,4070.15
 gridder_tile_eco,core_area_um2,6808.22
 gridder_tile_eco,die_area_um2,7192.08
 gridder_tile_eco,excepted_endpoints,8
 gridder_tile_eco,exceptions,3
-gridder_tile_eco,hold_slack_ns,0.010167
+gridder_tile_eco,hold_slack_ns,0.008947
 gridder_tile_eco,period_ns,0.889
-gridder_tile_eco,power_mw,8.41522
-gridder_tile_eco,setup_slack_ns,0.02047
+gridder_tile_eco,power_mw,8.39005
+gridder_tile_eco,setup_slack_ns,0.01938
 gridder_tile_eco,synth_cells,22990
-gridder_tile_eco,timed_endpoints,21634
-gridder_tile_eco,wire_length_um,122434
+gridder_tile_eco,timed_endpoints,21742
+gridder_tile_eco,wire_length_um,122641
