@@ -183,20 +183,32 @@ Threshold mix
      - SLVT
      - Cell leakage at SS
    * - tile
-     - 27,863
-     - 21,085 (75.7%)
-     - 4,695 (16.9%)
-     - 2,083 (7.5%)
-     - 254.8 uW
+     - 25,607
+     - 19,283 (75.3%)
+     - 3,770 (14.7%)
+     - 2,554 (10.0%)
+     - 244.3 uW
    * - top
-     - 30,972
-     - 28,721 (92.7%)
-     - 1,619 (5.2%)
-     - 632 (2.0%)
-     - 144.6 uW
+     - 32,134
+     - 29,306 (91.2%)
+     - 1,894 (5.9%)
+     - 934 (2.9%)
+     - 182.7 uW
 
-The counts are of the recovered databases of commit ``cececdc``
-(``make handoff``, ``gridder_tile.vt_counts.txt`` and
-``gridder.vt_counts.txt``). The top's count leaves out its eight tiles, so
-the whole macro holds 253,876 cells, 77.8% of them RVT and 6.8% SLVT. The
-leakage excludes the SRAMs.
+The counts are of the recovered databases of release 1.2, from the build of
+commit ``5a6e0b7`` (``make handoff``, ``gridder_tile.vt_counts.txt`` and
+``gridder.vt_counts.txt``), and take in the spare cells. The top's count
+leaves out its eight tiles, so the whole macro holds 236,990 cells, 77.5%
+of them RVT and 9.0% SLVT. The leakage excludes the SRAMs.
+
+Spare cells
+-----------
+
+From release 1.2 both levels hold spare cells for changes of function in
+metal alone: 18 groups of 14 in the tile and 23 at the top, named
+``spare_gNN_CELL_K``, with one tie cell ``spare_gNN_tie`` in each group
+(``doc/tile.rst`` and ``doc/top.rst``, Spare cells). They appear in the
+netlists, the parasitics and the streams like any other cell. Their gates
+drive nothing and their inputs are tied low. Their flops are on the scan
+chains, so the chain lengths of both levels include them, and they hold no
+function until a change uses them.

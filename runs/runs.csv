@@ -68,3 +68,11 @@ release-1.1-top-eco-2,top,492f045,eco,0.0,0.0,11.7,,0,,31718,"signoff run --rele
 drc-1-tile-2,tile,a5bb996,drc,,,,,0,,,"seeded DRC draws 1 to 15 on the recovered tile: all 72 windows covered, the last at seed 15; every draw passed"
 drc-1-top,top,1e3c464,drc,,,,,0,,,"seeded DRC draws 1 to 5 plus the default draw on the recovered top: 625 of the 1214 windows with layout, every draw passed; 589 not run"
 ci-705cfe3,both,705cfe3,ci,,,,,,,,".ci/run on a clean clone with an empty HOME: make ci 6 passed, 0 failed, 553 s"
+tile-15-1,tile,2ce835c-dirty,5_global,,,,,,,,"spare groups fitted by single-site shifts past a list of fixed cells: all 18 tile groups placed; at the top the same fit found no room for a group between SRAM columns"
+tile-15-2,tile,2ce835c,eco,0.0,0.0,9.0,,,,25607,"spares fitted to the free stretch nearest each centre: 18 groups, 252 cells, 25,355 others; recovered setup +15.3 ps, RVT 75.3%, SLVT 10.0% (flow's figures)"
+top-22,top,2ce835c,eco,0.0,0.0,10.5,,,,32134,"23 spare groups, 322 cells, 31,812 others; routed setup +56.1 ps, recovered +48.8 ps, RVT 91.2%, SLVT 2.9% (flow's figures)"
+top-23-1,top,fe79f18,saturated,-26.9,,29.1,,0,,32134,"STATUS.SATURATED from the count registers' QN: 37 spares, 81 nets; the tree's wire loads the count registers, whose paths into the counters miss"
+top-23-2,top,fe79f18-dirty,saturated,-183.8,,29.1,,0,,32134,"one spare flop registers the OR of all 32 count inputs: 39 spares, 90 nets; slot 0's bits come late from the tile's pins and cross the die"
+top-23-3,top,ee6a5c9,saturated,0.0,0.0,29.1,,0,,32134,"a spare flop for each slot's count inputs: 61 spares, 119 nets, setup +45.0 ps on sign-off's extraction; whole-top proof undecided after 2,427 s"
+top-24,both,5a6e0b7,signoff,0.0,0.0,8.9,,0,,,"make signoff on a fresh clone: 17 steps passed in 2 h 18 min at SIGNOFF_JOBS=10; gridder_tile +29.5/+7.0 ps, gridder_tile_eco +19.4/+8.9 ps, gridder +54.5/+10.4 ps, gridder_eco +49.7/+10.5 ps; hand-off equal to the manifest"
+release-1.2-tile-eco,tile,492318d,eco,0.0,0.0,8.9,,0,,25607,"signoff run --release gridder_tile_eco after the passing make signoff: SIGNOFF PASS, 29 checks, lock and record pass"

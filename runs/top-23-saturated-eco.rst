@@ -79,10 +79,29 @@ The worst setup paths after the change are those of 1.2 (+45.0 ps on a
 counter), and the change's own worst is +49.1 ps, from the core reset's
 copy into slot 1's flop.
 
+Proof
+-----
+
+The equivalence checker ran on attempt 3's netlist against the patched RTL
+(``tools/equiv.sh`` with the scratch synthesis of the patched sources as
+hints, both resets named and held for 8 cycles, 4 threads). It ended
+undecided after 2,427 s, exit 2, as an earlier run on attempt 1 without the
+resets had:
+
+.. code-block:: text
+
+   diagnosis: registers without partner (none found): candidate spare_g00_sdfhx1_2, ... and 27 more
+   diagnosis: registers without partner (clock gates): candidate clockgate$_1, ... and 221 more
+   diagnosis: 805 registers have no partner
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 2427 s
+
+The unused spare flops and the clock gates are among the registers without
+a partner. Whether the checker proves the unchanged top at all was not
+tried; the flow has proved only the tile's netlists so far. An undecided
+proof is no pass, so the change stays unproved.
+
 What is not run
 ---------------
 
-At the time of this record the change had not been built through make,
-proved by the equivalence checker, or run through sign-off. An earlier
-proof of attempt 1 against the patched RTL ended undecided (813 registers
-without a partner, exit 2), before the reset was given to the checker.
+The change has not been built through make, nor run through sign-off
+(``signoff/gridder_saturated.toml``), and release 1.2.1 is not made.
