@@ -76,9 +76,7 @@
       "+test=drain_stall",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_reg +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=saturated_clear",
-      "+test=saturated_resets +verilator+rand+reset+2 +verilator+seed+14"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/specification.rst",

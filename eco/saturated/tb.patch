@@ -82,7 +82,7 @@
    endtask
  
    task automatic set_enable(input bit enable);
-@@ -1224,6 +1247,194 @@
+@@ -1224,6 +1247,200 @@
      reset_in_traffic(1'b0, 1'b1, 100);
    endtask
  
@@ -163,7 +163,8 @@
 +    wait_quiet();
 +  endtask
 +
-+  task automatic test_saturated_clear();
++  // CLEAR_COUNTS swept across one saturation, after the saturation run, which leaves SATURATED set
++  task automatic saturated_clear_sweep();
 +    localparam int TILE = 5;
 +    int counted;
 +    int counted_again;
@@ -172,7 +173,9 @@
 +    int offset;
 +
 +    // tap 0 flat at 65535 and the rest 0, so a full-scale visibility at column 8, row 8 adds 8388096 to cell
-+    // (row 5, column 5) alone, which saturates once in each visibility from the 257th on
++    // (row 5, column 5) alone, which saturates once in each visibility from the 257th on. The saturation run
++    // leaves c0 of every tap at 131071, so taps 1 to 7 are cleared first.
++    for (int tap = 1; tap < TAPS; tap++) write_register(coef_addr(TILE, tap, 0), coefficient_word(0));
 +    write_register(coef_addr(TILE, 0, 0), coefficient_word(65535));
 +    set_enable(1'b1);
 +    for (int k = 0; k < 256; k++) stim.add(TILE, pack_visibility(32767, 0, 16'h8000, 16'h8000), 1'b0);
@@ -220,7 +223,9 @@
 +    check_status(STATUS_QUIET, "after CLEAR_COUNTS in a quiet block");
 +  endtask
 +
-+  task automatic test_saturated_resets();
++  // SATURATED across each reset alone, after the run of both resets, which ends with a core reset and
++  // c0 alone loaded on each tap
++  task automatic saturated_across_resets();
 +    realtime release_time;
 +    logic [31:0] status;
 +    logic [31:0] value;
@@ -228,6 +233,7 @@
 +    longint saturations;
 +
 +    // set in a quiet block by one tile
++    if (model_saturations() != 0) fail("the run of both resets saturated before its SATURATED checks");
 +    load_flat_maximum();
 +    set_enable(1'b1);
 +    add_saturating(3, 260);
@@ -277,27 +283,24 @@
    initial begin
      $timeformat(-9, 3, " ns", 12);
      clk_core = 1'b0;
-@@ -1346,6 +1557,8 @@
+@@ -1340,12 +1557,18 @@
+       "gaps": test_gaps();
+       "forwarding": test_forwarding();
+       "edges": test_edges();
+-      "saturation": test_saturation();
++      "saturation": begin
++        test_saturation();
++        saturated_clear_sweep();
++      end
+       "coefficients": test_coefficients();
+       "drain_stall": test_drain_stall();
        "reset_core": test_reset_core();
        "reset_reg": test_reset_reg();
-       "reset_both": test_reset_both();
-+      "saturated_clear": test_saturated_clear();
-+      "saturated_resets": test_saturated_resets();
+-      "reset_both": test_reset_both();
++      "reset_both": begin
++        test_reset_both();
++        saturated_across_resets();
++      end
        default: fatal($sformatf("unknown test %s", test_name));
      endcase
  
---- a/tb/run_bench.sh
-+++ b/tb/run_bench.sh
-@@ -27,9 +27,11 @@
-   [reset_core]="+test=reset_core +verilator+rand+reset+2 +verilator+seed+11"
-   [reset_reg]="+test=reset_reg +verilator+rand+reset+2 +verilator+seed+12"
-   [reset_both]="+test=reset_both +verilator+rand+reset+2 +verilator+seed+13"
-+  [saturated_clear]="+test=saturated_clear"
-+  [saturated_resets]="+test=saturated_resets +verilator+rand+reset+2 +verilator+seed+14"
- )
- order=(workload long_runs small_subgrids forwarding edges saturation coefficients drain_stall gaps
--       reset_core reset_reg reset_both)
-+       reset_core reset_reg reset_both saturated_clear saturated_resets)
- 
- # behavioural clock gate for plain Verilator runs; sign-off supplies the kit's own cells
- if [[ ! -f "$out/kit_cells.sv" ]]; then
