@@ -1,3 +1,151 @@
+Release 1.2
+===========
+
+Release 1.2 puts spare cells into the base of both levels, so that a later
+change of function can be made in metal alone. The RTL, the testbench, the
+outlines, the pins, the port budgets and every limit are those of 1.1. Both
+LEFs and the SDC files equal 1.1's byte for byte. The design inputs are
+those of commit ``5a6e0b7``, and ``runs/tile-15-spares.rst`` and
+``runs/top-22-spares.rst`` give the builds.
+
+Changes
+-------
+
+- 18 groups of 14 spare cells in the tile and 23 at the top, 1.0% of each
+  level's placed cells, placed by k-means over the placed logic, denser at
+  the control logic, and held in place (``doc/tile.rst`` and
+  ``doc/top.rst``, Spare cells).
+- The spare flops are clocked from the ungated ``clk_core`` (one top group
+  from ``clk_reg``) and lie on the chains, which hold 36 flops more in the
+  tile and 46 more at the top.
+- ``make LEVEL=tile spares`` and ``make LEVEL=top spares`` fail on a spare
+  that is missing, in another cell or no longer held, and report the spares
+  that a change has used. ``make signoff`` runs both.
+- Spare cells are a class of their own in the cell tables (:doc:`power`,
+  :doc:`top`) and stay out of the comparison with the specification's cell
+  counts.
+
+Sign-off of release 1.2
+-----------------------
+
+``make signoff`` passed all 17 steps on a fresh clone of ``5a6e0b7`` in
+2 h 18 min at ``SIGNOFF_JOBS=10``, with the layouts in the cache and the
+locked limits beside the clone (``runs/top-24-signoff.rst``). All four
+configurations gave SIGNOFF PASS with ``--record``, the hand-off equalled
+``doc/handoff.manifest``, and every own check passed:
+
+.. code-block:: text
+
+   pass  build-tile (85 s)
+   pass  build-top (1137 s)
+   pass  handoff (75 s)
+   pass  manifest (0 s)
+   pass  gridder_tile (1019 s)
+   pass  gridder_tile_eco (1049 s)
+   pass  gridder (2247 s)
+   pass  gridder_eco (2579 s)
+   pass  flat-timing (22 s)
+   pass  static-drop (13 s)
+   pass  scan-tile (2 s)
+   pass  scan-top (6 s)
+   pass  reset (0 s)
+   pass  vt-tile (6 s)
+   pass  vt-top (15 s)
+   pass  spares-tile (1 s)
+   pass  spares-top (7 s)
+   signoff: all 17 steps passed
+
+The figures that ``--record`` wrote are committed in ``runs/signoff.csv``.
+``signoff run --release`` then ran in the project's working tree, whose
+design inputs were those of ``5a6e0b7`` throughout (``runs/release-1.2.rst``):
+
+.. code-block:: text
+
+   SIGNOFF PASS gridder_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+``lock`` passed and ``record`` found every main figure within 2% of
+``runs/signoff.csv``. The release run of ``gridder_eco`` on ``edb74d3`` had
+not ended at the commit that adds this section. The design is signed off on
+``make signoff``: each configuration gave SIGNOFF PASS and each of the
+project's own checks passed.
+
+Before and after
+----------------
+
+Figures of 1.2 are from ``make signoff`` on ``5a6e0b7``; flat timing, the
+own drop analysis and the Vt mix come from its own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - Tile cells placed, spares apart / spares
+     - 25,264 / 0
+     - 25,355 / 252
+   * - Tile utilization
+     - 59.9%
+     - 60.3%
+   * - Tile, power at the workload, routed / recovered
+     - 8.654 / 8.415 mW
+     - 8.620 / 8.390 mW
+   * - Tile setup at SS, routed / recovered
+     - +32.5 / +20.5 ps
+     - +29.5 / +19.4 ps
+   * - Tile hold at FF, routed / recovered
+     - +7.2 / +10.2 ps
+     - +7.0 / +8.9 ps
+   * - Tile static drop, recovered, worse rail
+     - 0.253%
+     - 0.350%
+   * - Tile SLVT / RVT, recovered
+     - 8.8% / 74.6%
+     - 10.0% / 75.3%
+   * - Top cells placed, spares apart / spares
+     - 31,718 / 0
+     - 31,812 / 322
+   * - Top utilization
+     - 55.6%
+     - 55.7%
+   * - Top power, routed / recovered / own cells recovered
+     - 263.7 / 261.7 / 11.16 mW
+     - 263.6 / 261.8 / 11.31 mW
+   * - Top setup at SS, routed / recovered
+     - +57.8 / +56.9 ps
+     - +54.5 / +49.7 ps
+   * - Top hold at FF, routed / recovered
+     - +10.6 / +11.7 ps
+     - +10.4 / +10.5 ps
+   * - Top static drop, sign-off / own analysis
+     - 1.100% / 1.12% and 0.99%
+     - 1.051% / 1.12% and 0.99%
+   * - Top SLVT / RVT, recovered
+     - 2.3% / 93.3%
+     - 2.9% / 91.2%
+   * - Flat timing, setup at SS / hold at FF
+     - +15.4 / +10.6 ps
+     - +15.3 / +9.0 ps
+
+Placement round the held groups moved the logic, so hold repair took 218
+buffers more in the tile and 251 more at the top, and the recovery left a
+few more cells at lower thresholds. The top's own cells take 0.15 mW more,
+which holds the clock pins of the 46 spare flops and the added hold
+buffers; the split between them was not measured. Utilizations are
+sign-off's, the 1.1 figures derived from its recorded cell area.
+
+Hand-off
+--------
+
+``doc/handoff.manifest`` is the manifest of release 1.2, which ``make
+signoff`` repeated from a fresh clone. ``gridder.lef``, ``gridder_tile.lef``
+and the four SDC files equal 1.1's.
+
+Release 1.1 stays buildable from commit ``492f045``: its design inputs are
+those of ``e934752``, and a rebuild of ``e934752`` repeated every file of its
+manifest below.
+
+
 Release 1.1
 ===========
 
@@ -139,8 +287,31 @@ gives what limits each.
 Hand-off
 --------
 
-``doc/handoff.manifest`` is the manifest of release 1.1, which a rebuild
-repeats. Release 1.0's follows below.
+The manifest of release 1.1, which ``doc/handoff.manifest`` held until
+release 1.2 and a rebuild of ``e934752`` repeats:
+
+.. code-block:: text
+
+      191851702  097b969bcddcaa5de5db2561ee4f2178d608503e1d756a9a07432187bb6555d7  gridder.gds
+          73772  d546af396721e7aeb98708c3e0f65c6fe3e48a250576e887a30f69f8fd1e5854  gridder.lef
+        1114073  79c4b7c849af2b8b8ae5140115bd369c21870a7b9a2c87f4b3b19dcb6db3952b  gridder.png
+      114115996  ea881feb4de3a109f83bdafdfb7b2a1c5330bc713daed88e881474310ac67155  gridder.spef
+        7596943  1a22625a8646e999e0fd708e5265f9c046b4811ce2163793b60a6f185e09395a  gridder.v
+             98  7c57d38ae2f67dfccdc40a067c4e5e4899b97493cb091133bb64d6d6a6229f4f  gridder.vt_counts.txt
+         778172  6105b4162855ea91a6ba6ff61c3b1f6e02c7295c04292151fdc8a928b48c5f20  gridder_fast.lib
+           5698  98fed0206418e6c0e5d5434510bc361db191920be8722f25c48ecca6e04b3cb4  gridder_func.sdc
+           4570  aaa52e0e52c0c78639537ee1a08eb39045db5ee062623f623c7f61eb6ce798f2  gridder_shift.sdc
+         749487  4680edb7066f67641218ecbe2f35391c782d29b93ee1fa1824f78d6b6573b350  gridder_slow.lib
+         113017  a450cedc5e6d0186fbfef765a7d9bdc518ed9ea4ae1ea25c3eb5e79dbd349a7f  gridder_tile.lef
+       40408601  98f1a36cd026b185b78410b927d5f659e1da5d972ffd9e4ce7cc1a22021524b9  gridder_tile.spef
+        3092922  0e072695ee218366905320434be2a9581f102e6ee31301173d65e95f60bcac2f  gridder_tile.v
+            100  f8ac3e46e9e4679247a4f011e7690932b6aff9f3a7b640424e323ce46cc83099  gridder_tile.vt_counts.txt
+        1872772  29a626567665c5b43f27f144fe05e46b5369d2cd845055e47be804ffce09dc64  gridder_tile_fast.lib
+           3061  7d5a959e4bd6b4961e93dbc0211296a1c1f38195965590c7ad22d633e038593a  gridder_tile_func.sdc
+            944  875afb87cb2efad871547449f17cbd0ca11fcdc0775c2144c8d9152315709450  gridder_tile_shift.sdc
+        1794479  13d4e2c563ebbcdff6e6865297d07382ddcd25322b8c0b9be8637056cb53d411  gridder_tile_slow.lib
+        1853421  d1e92b8bcb5bbd5cb7f32ed628a32281073fff3c15512709f590b6f5456db4fb  gridder_tile_typical.lib
+         779883  b35f319d3b31895679c2e80ab697e4749819ee48a0a9d8a37000fd2f5e751943  gridder_typical.lib
 
 
 Release 1.0
