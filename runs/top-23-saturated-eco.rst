@@ -100,8 +100,54 @@ a partner. Whether the checker proves the unchanged top at all was not
 tried; the flow has proved only the tile's netlists so far. An undecided
 proof is no pass, so the change stays unproved.
 
+First sign-off run
+------------------
+
+``make LEVEL=top saturated-synth saturated`` then built attempt 3 through
+make on ``ee6a5c9`` (the same 61 spares and 119 nets, setup +45.0 ps), and
+``signoff run signoff/gridder_saturated.toml -j 5`` ran on it, beside
+``make signoff`` and the top's release run, from 20:04 to 21:25 UTC:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed
+           fail bench/runs: 14 runs (at most 12)
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       8 of 8 items passed
+   PASS  rtl          6 of 6 items passed
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 5 pins over; worst spare_g16_nor2x1_1/B 0.4617 ns (at most 0.32), spare_g08_nor2x1_1/B 0.431 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        6 of 6 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for gridder_saturated: run once with --record, and commit it
+   SIGNOFF FAIL gridder_saturated (not signed off): 28 passed; failed: design, electrical, record; not applicable: antenna, rebuilt, faults
+
+Sign-off's own equivalence (the changed netlist against the patched RTL,
+synthesized) and its RTL check passed, so the change is proved there where
+the project's checker left it undecided. The frozen table held: no cell
+added, removed, moved or resized, and the base layers, pins, outline, clock
+tree and the layers M8, M9, V7 and V8 unchanged. Sign-off counts 255 nets
+routed again, against the 119 that the script touched, since the router
+moves neighbouring wires too. Setup was +45.0 ps and hold +10.5 ps, power
+261.19 mW and the drop 1.051%.
+
+The three failures and their fixes:
+
+- ``design``: the patched bench had 14 runs. The two new tests now run at
+  the end of the ``saturation`` and ``reset_both`` runs (``f0b46aa``), 12 runs
+  that pass in 26.5 s, and the four mutants of the bit still fail; sign-off
+  was not run again on it.
+- ``electrical``: five inputs of the tree see slews up to 0.46 ns at SS,
+  where an x1 spare drives a wire across groups. The next attempt must buffer
+  those nets with the groups' ``BUFx2`` or keep each tree level within a
+  group's reach.
+- ``record``: the first run of a configuration has no recorded figures; the
+  passing run is to be recorded with ``--record``.
+
 What is not run
 ---------------
 
-The change has not been built through make, nor run through sign-off
-(``signoff/gridder_saturated.toml``), and release 1.2.1 is not made.
+Sign-off has not passed on the change, ``make signoff`` has not run with the
+fifth configuration, and release 1.2.1 is not made.
