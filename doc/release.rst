@@ -62,12 +62,13 @@ design inputs were those of ``5a6e0b7`` throughout (``runs/release-1.2.rst``):
 .. code-block:: text
 
    SIGNOFF PASS gridder_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gridder_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-``lock`` passed and ``record`` found every main figure within 2% of
-``runs/signoff.csv``. The release run of ``gridder_eco`` on ``edb74d3`` had
-not ended at the commit that adds this section. The design is signed off on
-``make signoff``: each configuration gave SIGNOFF PASS and each of the
-project's own checks passed.
+In both, ``lock`` passed and ``record`` found every main figure within 2% of
+``runs/signoff.csv`` (25 and 26 figures), and the top's ``levels`` check
+passed on the tile's report. The design is signed off: each configuration
+gave SIGNOFF PASS, each of the project's own checks passed, and both
+release runs passed.
 
 Before and after
 ----------------

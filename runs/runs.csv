@@ -77,3 +77,4 @@ top-23-3,top,ee6a5c9,saturated,0.0,0.0,29.1,,0,,32134,"a spare flop for each slo
 top-24,both,5a6e0b7,signoff,0.0,0.0,8.9,,0,,,"make signoff on a fresh clone: 17 steps passed in 2 h 18 min at SIGNOFF_JOBS=10; gridder_tile +29.5/+7.0 ps, gridder_tile_eco +19.4/+8.9 ps, gridder +54.5/+10.4 ps, gridder_eco +49.7/+10.5 ps; hand-off equal to the manifest"
 release-1.2-tile-eco,tile,492318d,eco,0.0,0.0,8.9,,0,,25607,"signoff run --release gridder_tile_eco after the passing make signoff: SIGNOFF PASS, 29 checks, lock and record pass"
 top-23-4,top,ee6a5c9,saturated,0.0,0.0,10.5,,0,,32134,"first sign-off of gridder_saturated: 28 passed; design fails on 14 bench runs (since folded to 12), electrical on 5 slews of long spare nets up to 0.462 ns; equiv, rtl, frozen, slack, drc and goals (0 cells added, removed, moved, resized; 255 nets rerouted) pass"
+release-1.2-top-eco,top,edb74d3,eco,0.0,0.0,10.5,,0,,32134,"signoff run --release gridder_eco after the passing make signoff: SIGNOFF PASS, 31 checks, lock, levels and record pass"
