@@ -60,6 +60,8 @@ clocks=(${EQUIV_CLOCKS})
   if [ ${#clocks[@]} -gt 1 ]; then echo "control_rule: off"; fi
   if [ ${#constants[@]} -gt 0 ]; then (IFS=,; echo "constants: {${constants[*]}}"); fi
   if [ ${#resets[@]} -gt 0 ]; then (IFS=,; echo "reset: {${resets[*]}}"); echo "reset_cycles: ${EQUIV_RESET_CYCLES:-4}"; fi
+  # library clock gates read as the enables that they stand for
+  if [ -n "${EQUIV_GATES_AS_ENABLES:-}" ]; then echo "clock_gates: as_enables"; fi
   echo "hints: ['in/stages']"
   echo "threads: ${THREADS:-1}"
   echo "budget_wall_s: ${EQUIV_WALL_S:-3600}"
