@@ -92,12 +92,16 @@ saturated-bench: $(SATURATED_SRC)/stamp
 	ln -sfn $(CURDIR)/tests $(SATURATED_SRC)/tests
 	OUT=$(CURDIR)/build/saturated/bench $(SATURATED_SRC)/tb/run_bench.sh
 
-# drc over seeded draws, outside CI
-DRC_SEEDS_TILE ?= 1 2 3 4 5 6 7 8 9 10 11 12
+# drc over seeded draws, outside CI: the recovered tile, then the top of the
+# latest release (the metal change of 1.2.1 on the recovered top)
+DRC_SEEDS_TILE ?= $(shell seq 1 20)
 DRC_SEEDS_TOP ?= $(shell seq 1 40)
+DRC_TOP ?= gridder_saturated
 DRC_JOBS ?= 4
 DRC_BUDGET_MINUTES ?= 240
-.PHONY: drc-draws
-drc-draws:
+.PHONY: drc-draws drc-draws-tile drc-draws-top
+drc-draws: drc-draws-tile drc-draws-top
+drc-draws-tile:
 	flow/common/drc_draws.sh -j $(DRC_JOBS) gridder_tile_eco $(DRC_SEEDS_TILE)
-	flow/common/drc_draws.sh -j $(DRC_JOBS) -b $(DRC_BUDGET_MINUTES) gridder_eco $(DRC_SEEDS_TOP)
+drc-draws-top:
+	flow/common/drc_draws.sh -j $(DRC_JOBS) -b $(DRC_BUDGET_MINUTES) $(DRC_TOP) $(DRC_SEEDS_TOP)

@@ -532,6 +532,20 @@ domain. Every other spare flop is on the ungated ``clk_core``. The spare
 flops join the chains by place and clock like the top's own flops, so the
 chains through the top hold 44 flops more, and chain 8 holds 66.
 
+Each group is fitted as two halves of seven cells, each half to the free
+row stretch nearest the group's centre (``flow/common/spares.tcl``). In the
+tile every group came to stand in adjacent rows. The top's rows are cut by
+the macros and their channels, and there the halves were fitted apart: in 13
+of the 23 groups the halves stand 10 to 55 um apart in y (g16 and g17 of the
+register block at 29 and 55 um), and the halves of g02 and g22 lie 33 and 69
+um apart along their rows, as read from the recovered top's placement. This
+was found in the change of release 1.2.1, after 1.2 was released, and the
+1.2 base keeps it: a group's distances below count from its centre, while a
+change that joins cells of both halves crosses that gap too. The change of
+1.2.1 plans on each spare's own place for that reason
+(``runs/top-25-saturated-eco.rst``). A new base should fit both halves of a
+group together.
+
 On the recovered top the mean distance from a cell to its nearest group is
 25.2 um along x and y, and the largest is 109.1 um, for an SRAM clock gate
 at the pin edge of a bank column, where the channels hold little other

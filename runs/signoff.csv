@@ -47,6 +47,30 @@ gridder_eco,setup_slack_ns,0.049715
 gridder_eco,synth_cells,26284
 gridder_eco,timed_endpoints,48815
 gridder_eco,wire_length_um,695711
+gridder_saturated,bench_cycles,9588
+gridder_saturated,bench_gaps_mvis_per_s,562.29
+gridder_saturated,bench_long_runs_mvis_per_s,293.54
+gridder_saturated,bench_mvis_per_s,562.43
+gridder_saturated,bench_runs_16_mvis_per_s,562.43
+gridder_saturated,bench_runs_4_mvis_per_s,562.43
+gridder_saturated,bench_runs_8_mvis_per_s,562.43
+gridder_saturated,bench_short_runs_mvis_per_s,562.43
+gridder_saturated,bench_small_mvis_per_s,130.18
+gridder_saturated,bench_workload_end_ns,12712.7
+gridder_saturated,bench_workload_start_ns,7250.7
+gridder_saturated,cell_area_um2,4930.45
+gridder_saturated,core_area_um2,142208
+gridder_saturated,die_area_um2,143964
+gridder_saturated,excepted_endpoints,281
+gridder_saturated,exceptions,22
+gridder_saturated,hold_slack_ns,0.010482
+gridder_saturated,max_delays_ns,0.889
+gridder_saturated,period_ns,0.889
+gridder_saturated,power_mw,261.188
+gridder_saturated,setup_slack_ns,0.045874
+gridder_saturated,synth_cells,26411
+gridder_saturated,timed_endpoints,48835
+gridder_saturated,wire_length_um,697306
 gridder_tile,bench_cycles,9588
 gridder_tile,bench_gaps_mvis_per_s,562.29
 gridder_tile,bench_long_runs_mvis_per_s,293.54

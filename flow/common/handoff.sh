@@ -3,7 +3,8 @@
 set -euo pipefail
 
 out=${1:?give the hand-off folder}
-top=build/top/eco
+# the recovered top, or with HANDOFF_TOP the top of a metal change
+top=${HANDOFF_TOP:-build/top/eco}
 tile=build/tile/eco
 rm -rf "$out"
 mkdir -p "$out"
@@ -36,7 +37,7 @@ done
 # threshold mix and picture
 cp $top/gridder.vt_counts.txt "$out/gridder.vt_counts.txt"
 cp $tile/gridder_tile.vt_counts.txt "$out/gridder_tile.vt_counts.txt"
-cp build/top/eco/gridder.png "$out/gridder.png"
+cp $top/gridder.png "$out/gridder.png"
 
 # manifest: size in bytes, SHA-256 and name of every file
 (cd "$out" && for file in $(ls | grep -v '^MANIFEST$'); do

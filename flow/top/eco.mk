@@ -49,3 +49,38 @@ saturated: $(SATURATED).odb $(SATURATED).gds $(SATURATED_BUILD)/reports/$(DESIGN
   $(SATURATED_BUILD)/reports/spares.txt
 saturated-views: $(foreach corner,slow fast typical,$(SATURATED_VIEWS)_$(corner).lib)
 saturated-equiv: $(SATURATED_BUILD)/equiv.pass
+
+# the proof: both resets held as in the base's, and the library's clock
+# gates read as the enables that they stand for
+$(SATURATED_BUILD)/equiv.pass: export EQUIV_RESETS = rst_core_n=0 rst_reg_n=0
+$(SATURATED_BUILD)/equiv.pass: export EQUIV_RESET_CYCLES = 8
+$(SATURATED_BUILD)/equiv.pass: export EQUIV_GATES_AS_ENABLES = 1
+
+# the views, parasitics, threshold mix and picture of the changed top, and
+# its hand-off beside the recovered tile's views, which the change leaves
+$(SATURATED_VIEWS).lef: $(SATURATED).odb $(SCRIPTS)
+	mkdir -p $(dir $@)
+	STAGE_INPUT=$< ABSTRACT_LEF=$@ $(PNR_SHELL) $(LOGS)/saturated_abstract.log $(ECO_ABSTRACT_SCRIPT)
+
+$(SATURATED).vt_counts.txt: $(SATURATED).odb $(SCRIPTS)
+	STAGE_INPUT=$< VT_REPORT=$@ $(ECO_TIMING) $(PNR_SHELL) $(LOGS)/saturated_vt_counts.log flow/common/vt_counts.tcl
+
+$(SATURATED).png: $(SATURATED).odb $(SCRIPTS)
+	STAGE_INPUT=$(SATURATED).def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(LOGS)/saturated_picture.log flow/top/image.tcl
+
+.PHONY: saturated-handoff saturated-flat-timing saturated-vt-counts
+saturated-vt-counts: $(SATURATED).vt_counts.txt
+saturated-handoff: saturated saturated-views $(SATURATED_VIEWS).lef $(SATURATED).vt_counts.txt $(SATURATED).png
+	HANDOFF_TOP=$(SATURATED_BUILD) flow/common/handoff.sh build/handoff-1.2.1
+
+# flat timing of the changed top with the recovered tile in its instances
+SATURATED_FLAT_BUILD = build/flat_saturated
+saturated-flat-timing: flow/top/flat_timing.tcl $(SATURATED).v $(SATURATED).rc.spef $(ECO_FLAT_TILE).v $(ECO_FLAT_TILE).spef
+	mkdir -p $(SATURATED_FLAT_BUILD)
+	status=0; for corner in $(FLAT_CORNERS); do \
+	  FLAT_CORNER=$$corner FLAT_OUTPUT=$(SATURATED_FLAT_BUILD)/$$corner \
+	  FLAT_TOP_NETLIST=$(SATURATED).v FLAT_TOP_SPEF=$(SATURATED).rc.spef \
+	  FLAT_TILE_NETLIST=$(ECO_FLAT_TILE).v FLAT_TILE_SPEF=$(ECO_FLAT_TILE).spef \
+	  $(PNR_SHELL) $(SATURATED_FLAT_BUILD)/$$corner.log flow/top/flat_timing.tcl || status=1; \
+	done; exit $$status

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 : "${SIMULATE:?SIMULATE must give the simulator command}"
 
-out=build/reset
+out=${RESET_OUT:-build/reset}
 mkdir -p "$out"
 
 # behavioural model of the kit's clock gate
@@ -24,8 +24,10 @@ module ICGx1_ASAP7_75t_R (
 endmodule
 CELL
 
-ls "$out/kit_cells.sv" rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv tb/macros/*.sv tests/reset/reset_tb.sv \
-  > "$out/files.f"
+# the base's RTL, or with RESET_SOURCES the patched copy of a change
+sources=${RESET_SOURCES:-.}
+ls "$out/kit_cells.sv" $sources/rtl/common/*.sv $sources/rtl/tile/*.sv $sources/rtl/top/*.sv \
+  $sources/tb/macros/*.sv tests/reset/reset_tb.sv > "$out/files.f"
 # shellcheck disable=SC2086
 $SIMULATE -f "$out/files.f" --top reset_tb "$@" > "$out/sim.log" 2>&1 && status=0 || status=$?
 grep -v '^\s*$' "$out/sim.log" | tail -n 14

@@ -6,9 +6,12 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 : "${SIMULATE:?SIMULATE must give the simulator command}"
 
-# the routed netlists of stage final, or of the recovery with SCAN_STAGE=eco
+# the routed netlists of stage final, or of the recovery with SCAN_STAGE=eco;
+# the top of the metal change with SCAN_STAGE=saturated and the recovered
+# tile (SCAN_TILE_STAGE=eco), which the change leaves as it is
 level=${1:-tile}
 stage=${SCAN_STAGE:-final}
+tile_stage=${SCAN_TILE_STAGE:-$stage}
 out=build/scan/$stage/$level
 mkdir -p "$out"
 
@@ -26,11 +29,11 @@ if [[ ! -d $cells ]]; then
 fi
 
 # chain lengths and parities from the netlists, the top's through its tiles
-python3 tests/scan/chains.py build/tile/$stage/gridder_tile.v 4 > build/scan/$stage/tile_chains.txt
+python3 tests/scan/chains.py build/tile/$tile_stage/gridder_tile.v 4 > build/scan/$stage/tile_chains.txt
 case $level in
-  tile) netlists=(build/tile/$stage/gridder_tile.v); extra=()
+  tile) netlists=(build/tile/$tile_stage/gridder_tile.v); extra=()
         cp build/scan/$stage/tile_chains.txt "$out/chains.txt" ;;
-  top)  netlists=(build/tile/$stage/gridder_tile.v build/top/$stage/gridder.v)
+  top)  netlists=(build/tile/$tile_stage/gridder_tile.v build/top/$stage/gridder.v)
         extra=(-D TOP tb/macros/*.sv)
         python3 tests/scan/chains.py build/top/$stage/gridder.v 9 gridder_tile build/scan/$stage/tile_chains.txt \
           > "$out/chains.txt" ;;
