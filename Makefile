@@ -92,6 +92,13 @@ saturated-bench: $(SATURATED_SRC)/stamp
 	ln -sfn $(CURDIR)/tests $(SATURATED_SRC)/tests
 	OUT=$(CURDIR)/build/saturated/bench $(SATURATED_SRC)/tb/run_bench.sh
 
+# the patched bench on four mutants of STATUS.SATURATED, each of which must
+# fail it
+.PHONY: saturated-mutants
+saturated-mutants: $(SATURATED_SRC)/stamp
+	ln -sfn $(CURDIR)/tests $(SATURATED_SRC)/tests
+	SATURATED_SRC=$(SATURATED_SRC) tests/saturated/run_mutants.sh
+
 # drc over seeded draws, outside CI: the recovered tile, then the top of the
 # latest release (the metal change of 1.2.1 on the recovered top)
 DRC_SEEDS_TILE ?= $(shell seq 1 20)

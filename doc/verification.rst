@@ -584,3 +584,52 @@ from the RTL; neither was proved by a tool.
        bit 16, so bit 3 reaches only bit 3 of the sum, and the lane keeps
        bits 47 to 24. The mutant is equivalent, which the sign-off command's
        own proof did not settle
+
+Release 1.2.1: STATUS.SATURATED
+-------------------------------
+
+From release 1.2.1, ``STATUS`` bit 3 is ``SATURATED`` (:doc:`interface`).
+The change comes as patches (``eco/saturated/rtl.patch`` and
+``eco/saturated/tb.patch``) that make applies to a copy of ``rtl/``,
+``model/`` and ``tb/`` in ``build/saturated/src``; the base's bench stays as
+it is and checks bit 3 as 0, as 1.2 has it. The patched bench
+(``make saturated-bench``, and sign-off's design, bench, coverage and
+mutant checks of ``gridder_saturated``) adds:
+
+- at every ``STATUS`` read, bit 3 against the model: set exactly when a
+  ``SAT_COUNT`` of the model has counted since the last ``CLEAR_COUNTS`` or
+  core reset (the counters never wrap in a run), and every other bit as
+  before;
+- at the end of ``saturation``, a ``CLEAR_COUNTS`` write swept against one
+  saturating visibility on tile 5, in steps of eight and then of one
+  ``clk_core`` cycle, to the last offset at which the clear still wins, so
+  that the clear and the saturation meet in one cycle; the bit is then
+  checked against ``SAT_COUNT``, which the clear also wins;
+- at the end of ``reset_both``, a core reset in mid-traffic, after which the
+  bit reads 0, and a reset of the register port alone, after which it reads
+  as before.
+
+The patched bench keeps the base's 12 runs and passed them in 26.5 s. Four
+mutants of the bit (``make saturated-mutants``, ``tests/saturated``), each a
+copy of the patched RTL with one fault, must each fail a run, and each did
+in the run made when the scripts were added (14 min 23 s for the four, on
+four cores beside ``make signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Fault
+     - Runs that fail
+   * - ``set_wins``
+     - a saturation in the cycle of ``CLEAR_COUNTS`` wins over the clear
+     - ``saturation``
+   * - ``port_reset_clears``
+     - a reset of the register port alone clears the bit
+     - ``reset_both``
+   * - ``core_reset_alone_keeps``
+     - a core reset clears the bit only with the register port's reset
+     - ``reset_both``
+   * - ``never_set``
+     - the bit is never set
+     - ``saturation``, ``reset_both``
