@@ -17,6 +17,14 @@ views before recovery stay buildable (``make LEVEL=tile final-views``,
 ``make LEVEL=top final-handoff``), since the top's flow and the recovery read
 them.
 
+Release 1.2.1 has a hand-off of its own, ``make LEVEL=top
+saturated-handoff`` into ``build/handoff-1.2.1/``: the same files, the top's
+GDS, netlist, SPEF, Liberty, Vt counts and picture from the top of the
+metal change (``build/top/saturated/``), and the tile's views, the top's LEF
+and its SDCs from the recovered databases as above, equal to 1.2's by
+checksum (``doc/release.rst``, Release 1.2.1). In it ``STATUS`` bit 3 is
+``SATURATED``; in 1.2 it reads 0.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -211,4 +219,6 @@ metal alone: 18 groups of 14 in the tile and 23 at the top, named
 netlists, the parasitics and the streams like any other cell. Their gates
 drive nothing and their inputs are tied low. Their flops are on the scan
 chains, so the chain lengths of both levels include them, and they hold no
-function until a change uses them.
+function until a change uses them. In release 1.2.1, 52 of the top's spares
+hold ``STATUS.SATURATED``: their inputs are no longer tied, and their
+outputs drive the change's nets (``runs/top-25-saturated-eco.rst``).

@@ -557,6 +557,23 @@ that reaches the farthest logic therefore pays up to about 150 ps, 17% of
 the 889 ps period, and a change at the register block, whose four groups
 lie among its registers, pays little.
 
+The change of release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.SATURATED`` of release 1.2.1 is made from these spares on the
+recovered top by ``flow/top/eco/saturated.tcl`` (``make LEVEL=top
+saturated``). It plans the whole change before it joins a pin: each gate of
+the change takes a spare of its role and then moves or swaps until no move
+lowers the cost of its hops, counted from each spare's own place, with eight
+times the length beyond 45 um. The reset comes from the nearest of its 21
+buffered copies at the level that a gate needs, and a joined pin beyond
+50 um of its driver is reached through a group's ``BUFx2``. The change
+takes 52 spares from 9 groups, the four of the register block among them
+(g14, g15 and g16 in use, g17 untouched), and leaves 247 of the 299 beside the ties; the slot flops
+stand in g14, g05, g06, g01, g00 and g20, near the return stages and the
+tiles' pins of their slots. ``runs/top-25-saturated-eco.rst`` lists the
+spares used and left in each group, and :doc:`release` the figures.
+
 Cells of the routed top
 -----------------------
 

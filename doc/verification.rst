@@ -613,7 +613,10 @@ The patched bench keeps the base's 12 runs and passed them in 26.5 s. Four
 mutants of the bit (``make saturated-mutants``, ``tests/saturated``), each a
 copy of the patched RTL with one fault, must each fail a run, and each did
 in the run made when the scripts were added (14 min 23 s for the four, on
-four cores beside ``make signoff``):
+four cores beside ``make signoff``). The check was seen to fail once, with
+a stand-in bench that passes every run: all four mutants were reported as
+surviving and it exited 1. Its edits fail where they do not apply exactly
+once, as on the unpatched RTL.
 
 .. list-table::
    :header-rows: 1
