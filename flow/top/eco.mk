@@ -84,3 +84,13 @@ saturated-flat-timing: flow/top/flat_timing.tcl $(SATURATED).v $(SATURATED).rc.s
 	  FLAT_TILE_NETLIST=$(ECO_FLAT_TILE).v FLAT_TILE_SPEF=$(ECO_FLAT_TILE).spef \
 	  $(PNR_SHELL) $(SATURATED_FLAT_BUILD)/$$corner.log flow/top/flat_timing.tcl || status=1; \
 	done; exit $$status
+
+# the windows of sign-off's deck that hold the change's wires, and which of
+# them the seeded DRC draws (make drc-draws) have covered
+$(SATURATED_BUILD)/reports/wire_boxes.txt: $(SATURATED).odb flow/top/eco/wire_boxes.tcl
+	STAGE_INPUT=$< SPARE_LIST=$(SATURATED_BUILD)/reports/$(DESIGN_NAME).spares.txt BOX_REPORT=$@ \
+	  $(PNR_SHELL) $(LOGS)/saturated_wire_boxes.log flow/top/eco/wire_boxes.tcl
+
+.PHONY: saturated-wire-windows
+saturated-wire-windows: $(SATURATED_BUILD)/reports/wire_boxes.txt
+	flow/top/eco/wire_windows.py $< $${DRC_DIR:-build/drc}/gridder_saturated.windows.txt
