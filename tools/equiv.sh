@@ -38,6 +38,14 @@ else
   cp "$netlist" "$work/in/net.v"
 fi
 cp -r "$stages" "$work/in/stages"
+# more hints, such as the base's synthesis beside a changed one's
+hints="'in/stages'"
+index=0
+for extra in ${EQUIV_EXTRA_HINTS:-}; do
+  index=$((index + 1))
+  cp -r "$(realpath "$extra")" "$work/in/hints$index"
+  hints="$hints, 'in/hints$index'"
+done
 
 quote() { local out=() item; for item in "$@"; do out+=("'$item'"); done; local IFS=,; echo "[${out[*]}]"; }
 constants=()
@@ -62,7 +70,7 @@ clocks=(${EQUIV_CLOCKS})
   if [ ${#resets[@]} -gt 0 ]; then (IFS=,; echo "reset: {${resets[*]}}"); echo "reset_cycles: ${EQUIV_RESET_CYCLES:-4}"; fi
   # library clock gates read as the enables that they stand for
   if [ -n "${EQUIV_GATES_AS_ENABLES:-}" ]; then echo "clock_gates: as_enables"; fi
-  echo "hints: ['in/stages']"
+  echo "hints: [$hints]"
   echo "threads: ${THREADS:-1}"
   echo "budget_wall_s: ${EQUIV_WALL_S:-3600}"
   echo "report_json: report.json"
