@@ -31,16 +31,10 @@ signoff_step() {
     [ "${PIPESTATUS[0]}" -eq 0 ] && tail -n 1 "$out.log" | grep -q '^SIGNOFF PASS'
 }
 
-misses=()
 summary() {
     echo "== signoff summary"
     printf '%s\n' "${results[@]}"
-    if [ ${#misses[@]} -gt 0 ]; then printf '%s\n' "${misses[@]}"; fi
-    if [ "$failed" -eq 0 ]; then
-        echo "signoff: all ${#results[@]} steps passed; ${#misses[@]} listed misses"
-    else
-        echo "signoff: FAILED"
-    fi
+    if [ "$failed" -eq 0 ]; then echo "signoff: all ${#results[@]} steps passed"; else echo "signoff: FAILED"; fi
     exit "$failed"
 }
 
@@ -62,14 +56,8 @@ step manifest tests/check_manifest.sh
 step manifest-1.2.1 tests/check_manifest.sh doc/handoff-1.2.1.manifest build/handoff-1.2.1/MANIFEST
 step views-kept tests/check_kept.sh build/handoff/MANIFEST build/handoff-1.2.1/MANIFEST
 
-# The equivalence checker's proof of the metal change's netlist against the
-# patched RTL has ended undecided in every run so far
-# (runs/top-25-saturated-eco.rst). It runs beside the sign-off steps and is
-# shown, as a listed miss that does not decide the result; sign-off's own
-# equivalence check of the change is a step below.
-mkdir -p build/top/saturated
-make LEVEL=top saturated-equiv > build/signoff/equiv-saturated.log 2>&1 &
-equiv_pid=$!
+# the metal change's netlist proved equal to the patched RTL
+step equiv-saturated make LEVEL=top saturated-equiv
 
 # sign-off, each configuration after the one it reads
 step gridder_tile signoff_step build/signoff/tile-full signoff/gridder_tile.toml
@@ -99,12 +87,5 @@ step reset-saturated env RESET_SOURCES=build/saturated/src RESET_OUT=build/reset
 rm -f build/top/saturated/gridder.vt_counts.txt build/top/saturated/reports/spares.txt
 step vt-saturated make LEVEL=top saturated-vt-counts
 step spares-saturated make LEVEL=top build/top/saturated/reports/spares.txt
-
-echo "== equiv-saturated: waiting for the equivalence checker's proof"
-if wait "$equiv_pid"; then
-    results+=("pass  equiv-saturated (the checker proved the change)")
-else
-    misses+=("miss  equiv-saturated: the checker's proof did not pass ($(grep -o 'Verdict: [A-Z-]*' build/signoff/equiv-saturated.log | tail -n 1)); listed, see build/signoff/equiv-saturated.log")
-fi
 
 summary

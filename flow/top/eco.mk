@@ -50,11 +50,15 @@ saturated: $(SATURATED).odb $(SATURATED).gds $(SATURATED_BUILD)/reports/$(DESIGN
 saturated-views: $(foreach corner,slow fast typical,$(SATURATED_VIEWS)_$(corner).lib)
 saturated-equiv: $(SATURATED_BUILD)/equiv.pass
 
-# the proof: both resets held as in the base's, and the library's clock
-# gates read as the enables that they stand for
+# the proof: both resets held as in the base's, the library's clock gates
+# read as the enables that they stand for, and the base's synthesis stages as
+# hints beside the patched synthesis's, since the netlist is the base's with
+# its spares joined
 $(SATURATED_BUILD)/equiv.pass: export EQUIV_RESETS = rst_core_n=0 rst_reg_n=0
 $(SATURATED_BUILD)/equiv.pass: export EQUIV_RESET_CYCLES = 8
 $(SATURATED_BUILD)/equiv.pass: export EQUIV_GATES_AS_ENABLES = 1
+$(SATURATED_BUILD)/equiv.pass: export EQUIV_EXTRA_HINTS = $(BUILD)/1_synth.stages
+$(SATURATED_BUILD)/equiv.pass: $(BUILD)/1_synth.v
 
 # the views, parasitics, threshold mix and picture of the changed top, and
 # its hand-off beside the recovered tile's views, which the change leaves
