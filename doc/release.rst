@@ -1,3 +1,205 @@
+Release 1.2.1
+=============
+
+Release 1.2.1 adds ``STATUS`` bit 3, ``SATURATED`` (:doc:`interface`), as a
+change of function in metal alone on the recovered top of 1.2. The tile,
+both outlines, the pins, the port budgets and every limit are 1.2's. No cell
+is added, removed, moved or resized: spare cells of 1.2's base take the
+function, joined by new wires on the signal layers. The RTL and the bench of
+the base stay frozen; the change is ``eco/saturated/rtl.patch`` (the register
+block) and ``eco/saturated/tb.patch`` (the reference model and the bench),
+which make applies to a copy. The change script is
+``flow/top/eco/saturated.tcl``, the configuration
+``signoff/gridder_saturated.toml``, and ``runs/top-23-saturated-eco.rst`` and
+``runs/top-25-saturated-eco.rst`` give its four attempts. The design inputs
+are those of commit ``0498164``.
+
+The change
+----------
+
+- Each slot's four saturation count inputs (``stat_sat``) are registered in
+  a spare flop of their own near them, cleared by the core reset as the
+  counters are (``sat_any_q``); ``SATURATED`` is set by any of the eight,
+  held, and cleared by ``CLEAR_COUNTS`` or a core reset, the clear winning
+  in the cycle of a saturation. It reaches the ``STATUS`` read through the
+  register that 1.2 held at 0.
+- 52 spares in 9 of the top's 23 groups: 9 flops, 38 two-input and and-or
+  gates, 2 inverters and 3 ``BUFx2`` as repeaters; 101 nets touched by the
+  script and routed again, 177 by sign-off's count. The spares used and
+  left in each group are listed in ``runs/top-25-saturated-eco.rst``; the
+  other 14 groups are untouched.
+- The frozen table starts from the 1.2 recovered top's layout and keeps the
+  base layers, the pins, the outline, the clock tree and the power grid's
+  layers (M8, M9, V7, V8); sign-off found 0 changes in each, and 0 cells
+  added, removed, moved or resized.
+
+Sign-off of release 1.2.1
+-------------------------
+
+``make signoff`` passed all 27 steps on a fresh clone of ``0498164`` in
+3 h 42 min at ``SIGNOFF_JOBS=10``, with the layouts in the cache and the
+locked limits beside the clone (``runs/top-26-signoff.rst``). All five
+configurations gave SIGNOFF PASS with ``--record``, both hand-offs equalled
+their manifests, the kept views equalled 1.2's, and every own check of the
+recovered and of the changed top passed. At that commit the equivalence
+checker's proof of the change ran beside the steps as a listed miss and
+ended undecided; it has since passed with the base's synthesis stages as
+hints (``runs/top-25-saturated-eco.rst``), and ``make signoff`` runs it as a
+step from ``75791b7``:
+
+.. code-block:: text
+
+   pass  build-tile (69 s)
+   pass  build-top (886 s)
+   pass  handoff (101 s)
+   pass  build-saturated (395 s)
+   pass  manifest (0 s)
+   pass  manifest-1.2.1 (0 s)
+   pass  views-kept (0 s)
+   pass  gridder_tile (1279 s)
+   pass  gridder_tile_eco (1180 s)
+   pass  gridder (2898 s)
+   pass  gridder_eco (2919 s)
+   pass  gridder_saturated (3393 s)
+   pass  flat-timing (37 s)
+   pass  static-drop (22 s)
+   pass  scan-tile (1 s)
+   pass  scan-top (10 s)
+   pass  reset (0 s)
+   pass  vt-tile (8 s)
+   pass  vt-top (25 s)
+   pass  spares-tile (2 s)
+   pass  spares-top (10 s)
+   pass  flat-timing-saturated (35 s)
+   pass  static-drop-saturated (23 s)
+   pass  scan-saturated (12 s)
+   pass  reset-saturated (0 s)
+   pass  vt-saturated (23 s)
+   pass  spares-saturated (11 s)
+   miss  equiv-saturated: the checker's proof did not pass (Verdict: INCONCLUSIVE); listed, see build/signoff/equiv-saturated.log
+   signoff: all 27 steps passed; 1 listed misses
+
+.. code-block:: text
+
+   SIGNOFF PASS gridder_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gridder_tile_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gridder: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS gridder_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS gridder_saturated: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``signoff run --release`` on ``gridder_saturated`` then passed in a clean
+clone of ``d955c65``, which holds the same design inputs
+(``runs/release-1.2.1.rst``); it ran beside the top configurations of that
+``make signoff``, before the latter had passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS gridder_saturated: 31 passed; not applicable: antenna, rebuilt, faults
+
+``lock``, ``levels`` (on the tile's report of that ``make signoff``) and
+``record`` (26 figures within 2%) passed. The release runs of
+``gridder_tile_eco`` and ``gridder_eco`` are 1.2's (``runs/release-1.2.rst``):
+their inputs are unchanged, and they were not run again.
+
+Before and after
+----------------
+
+Figures of 1.2 are from ``make signoff`` on ``5a6e0b7``, and of 1.2.1 from
+``make signoff`` on ``0498164``; flat timing, the own drop analysis, the scan
+shift and the Vt mix come from their own checks. The tile is 1.2's in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the recovered top
+     - 1.2
+     - 1.2.1
+   * - Cells placed, spares apart / spares / spares in use
+     - 31,812 / 322 / 0
+     - 31,812 / 322 / 52
+   * - Setup at SS / at FF
+     - +49.7 / +219.7 ps
+     - +45.9 / +218.1 ps
+   * - Hold at SS / at FF
+     - +29.1 / +10.5 ps
+     - +29.1 / +10.5 ps
+   * - Flat timing with the recovered tile, setup at SS / hold at FF
+     - +15.3 / +9.0 ps
+     - +15.3 / +9.0 ps
+   * - Static drop, sign-off, VDD / VSS
+     - 1.051% (worse rail)
+     - 1.047% / 1.050%
+   * - Own drop analysis, VDD / VSS
+     - 1.12% / 0.99%
+     - 1.12% / 0.99%
+   * - Power at the workload
+     - 261.8 mW
+     - 261.2 mW
+   * - Scan chains through the top, longest
+     - 9, 5,033 flops
+     - 9, 5,033 flops
+   * - Reset check
+     - pass
+     - pass, on the patched RTL
+   * - SLVT / RVT
+     - 2.9% / 91.2%
+     - 2.9% / 91.2%
+   * - Wire length
+     - 695,711 um
+     - 697,306 um
+   * - Timed endpoints
+     - 48,815
+     - 48,835
+
+The change's own paths are not the worst: setup at SS is set by a path of
+the base, ``access_word[7]`` into ``counter[2][1][19]``, at +45.9 ps, where
+1.2's worst was ``u_dispatcher.grant[15]`` into a clock gate's enable at
++49.7 ps; how much the rerouted neighbours slowed the counter path was not
+measured. Hold at FF is set by ``drop_q[21]`` into ``drop_q[22]``'s scan
+input, as in 1.2. The worst slew
+is the base's ``sram_clock_staging_b22_1/A``, 0.276 ns at SS. The power on
+the same workload run reads 0.56 mW less than 1.2's; the cause was not
+traced.
+
+Hand-off
+--------
+
+``make LEVEL=top saturated-handoff`` builds the hand-off of 1.2.1 into
+``build/handoff-1.2.1``; ``doc/handoff-1.2.1.manifest`` is its manifest,
+which ``make signoff`` repeats. ``tests/check_kept.sh`` compares it with the
+1.2 hand-off that ``make handoff`` builds: ``gridder.lef``, the top's two
+SDC files and every view of the tile (LEF, netlist, SPEF, the three Liberty
+files, both SDC files and the Vt counts) are 1.2's by size and SHA-256. The
+top's GDS, netlist, SPEF and Liberty are new.
+
+.. code-block:: text
+
+      191947398  b68b37fb447e4de1d03e48e5c9a2cab955ebb0a724104cf8aaeebbda74dedfcb  gridder.gds
+          73772  d546af396721e7aeb98708c3e0f65c6fe3e48a250576e887a30f69f8fd1e5854  gridder.lef
+        1121043  b534dafbce68cee6cb10841cf5569cb2c8d19aa10be68bb480ed71984b94899a  gridder.png
+      114736429  864b9f300e2967211f01bd5e7625d009bca0a97ff20d8047cb3983f78585a7a8  gridder.spef
+        7680693  61bc63d7c49221f2391fbedb7c7a152881b61836d290038aac0ad3fc1aa020e7  gridder.v
+             98  7eb5b403f4e8a409449f82f21393f43a5f48048c78163d3938196385c97050da  gridder.vt_counts.txt
+         771628  9bfe369702896905cea1101b90fd9d2e195c8f9c3ef109520f1712e962d52974  gridder_fast.lib
+           5698  98fed0206418e6c0e5d5434510bc361db191920be8722f25c48ecca6e04b3cb4  gridder_func.sdc
+           4570  aaa52e0e52c0c78639537ee1a08eb39045db5ee062623f623c7f61eb6ce798f2  gridder_shift.sdc
+         761126  797388bb140299beedd94a5a0728a018f2d5c8d71da69eaf3d1582aec2d652e9  gridder_slow.lib
+         113017  a450cedc5e6d0186fbfef765a7d9bdc518ed9ea4ae1ea25c3eb5e79dbd349a7f  gridder_tile.lef
+       40586152  3e88f5bc2e158f809a0ded27c28a072b5288c5b40b1cf8641e99e77286567dc3  gridder_tile.spef
+        3125654  9e96c901a6187085d370b66c92275f5acc12f33bc261f73d715f665db53a9a19  gridder_tile.v
+            101  fecf7f333f912bfd05593286a6b6b0fff036b73f2edac3debe5dfd69c606d5bc  gridder_tile.vt_counts.txt
+        1935628  13f8f611efbea6a92a8d66914bca6ba225c67424013087a5e2a6f14846fc0cfd  gridder_tile_fast.lib
+           3061  7d5a959e4bd6b4961e93dbc0211296a1c1f38195965590c7ad22d633e038593a  gridder_tile_func.sdc
+            944  875afb87cb2efad871547449f17cbd0ca11fcdc0775c2144c8d9152315709450  gridder_tile_shift.sdc
+        1855939  1abb79c382b5fcf3fd6e22dd21346112044119491385740afac3ce3a3fc9e8b0  gridder_tile_slow.lib
+        1855803  25fcbda9aa6b1e1444f7641e379a863e289954f2c405f53f71fcecd8d231d30d  gridder_tile_typical.lib
+         777036  b565f7b1d36f3e074fa9105c5b19088cbd1ec4bb3d90738a9a1732bdf3fa96b2  gridder_typical.lib
+
+Release 1.2 stays buildable from this commit and from ``edb74d3``: its
+inputs are unchanged, and ``make signoff`` rebuilds its hand-off equal to
+``doc/handoff.manifest``.
+
+
 Release 1.2
 ===========
 

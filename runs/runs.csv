@@ -79,3 +79,5 @@ release-1.2-tile-eco,tile,492318d,eco,0.0,0.0,8.9,,0,,25607,"signoff run --relea
 top-23-4,top,ee6a5c9,saturated,0.0,0.0,10.5,,0,,32134,"first sign-off of gridder_saturated: 28 passed; design fails on 14 bench runs (since folded to 12), electrical on 5 slews of long spare nets up to 0.462 ns; equiv, rtl, frozen, slack, drc and goals (0 cells added, removed, moved, resized; 255 nets rerouted) pass"
 release-1.2-top-eco,top,edb74d3,eco,0.0,0.0,10.5,,0,,32134,"signoff run --release gridder_eco after the passing make signoff: SIGNOFF PASS, 31 checks, lock, levels and record pass"
 top-25,top,d8657d1,saturated,0.0,0.0,10.5,,0,,32134,"attempt 4 of the metal change: planned on each spare's place, 52 spares (3 BUFx2), 101 nets; gridder_saturated SIGNOFF PASS, 30 checks, recorded; setup +45.9 ps, hold +10.5 ps, drop 1.050%, 177 nets rerouted, 0 cells added/removed/moved/resized; whole-top proof undecided after 2,042 s"
+top-26,both,0498164,signoff,0.0,0.0,10.5,,0,,,"make signoff on a fresh clone: 27 steps passed in 3 h 42 min at SIGNOFF_JOBS=10; five configurations SIGNOFF PASS recorded (gridder_saturated 30 checks, +45.9/+10.5 ps); both manifests repeated; the checker's proof of the change a listed miss (undecided), passed since with the base's hints"
+release-1.2.1,top,d955c65,saturated,0.0,0.0,10.5,,0,,32134,"signoff run --release gridder_saturated beside make signoff: SIGNOFF PASS, 31 checks, lock, levels and record pass"

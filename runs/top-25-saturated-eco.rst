@@ -136,9 +136,31 @@ gates read as enables, 6 threads) from 22:09 to 22:47 UTC and ended
 undecided after 2,042 s, exit 2, as on attempt 3. Its diagnosis names 805
 registers without a partner, among them the 225 clock gates that synthesis
 inferred (read as enables or not) and 31 spare flops, and 888 registers of
-the reference that stayed unknown. Whether it proves the unchanged 1.2 top
-was not tried. An undecided proof is no pass: the change is proved by
-sign-off's own equivalence check alone, and the checker's proof stays open.
+the reference that stayed unknown. An undecided proof is no pass. The same
+proof ran in the background of ``make signoff`` on ``0498164`` and ended
+undecided again after 2,579 s of search.
+
+The netlist of the change is the base's, with its spares joined, and its
+clock gates and registers carry the base synthesis's names, which the
+patched synthesis's hints do not all repeat. With the base's synthesis
+stages (``build/top/1_synth.stages``) given as a second hint folder
+(``EQUIV_EXTRA_HINTS``, set in ``flow/top/eco.mk``), the checker proved the
+change equivalent to the patched RTL in about a minute, from 01:57 UTC on
+the netlist above, and again through ``make LEVEL=top saturated-equiv`` in
+53 s (``tools/logs/equiv-saturated.txt``):
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers
+   free (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts from a reset
+   ... clock_gates: as_enables (a library clock gate may stand for the enable of its flip-flops); boxes,
+   compared at their pins alone: 74
+
+The pass holds under the assumptions that it names: scan held off, both
+resets held for 8 cycles at the start, an x of the RTL free to take any
+value, no look for glitches on clocks and resets, and the library's clock
+gates read as the enables of their flops; the tiles, SRAMs and register
+files are compared at their pins.
 
 Sign-off
 --------
