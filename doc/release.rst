@@ -87,7 +87,11 @@ step from ``75791b7``:
    SIGNOFF PASS gridder_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
    SIGNOFF PASS gridder_saturated: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-``signoff run --release`` on ``gridder_saturated`` then passed in a clean
+The five runs' recorded figures equalled the rows of ``runs/signoff.csv``,
+which therefore did not change; ``gridder_saturated``'s rows are those of its
+first passing run (``runs/top-25-saturated-eco.rst``).
+
+``signoff run --release`` on ``gridder_saturated`` passed in a clean
 clone of ``d955c65``, which holds the same design inputs
 (``runs/release-1.2.1.rst``); it ran beside the top configurations of that
 ``make signoff``, before the latter had passed:
