@@ -40,15 +40,15 @@ set_output_delay {*}$outside -min 0 $to_top
 
 # bank read and write issue
 # the bank switch is combinational on these, and the SRAM samples them
-# 50 ps ahead of the tile's registers (the early SRAM clock), with 50 ps of
-# setup. 600 ps leave the top 500 ps for the switch and the bank column.
+# 90 ps ahead of the tile's registers (the early SRAM clock), with 50 ps of
+# setup. 600 ps leave the top 460 ps for the switch and the bank column.
 set to_bank [get_ports {bank_rd_en* bank_rd_addr* bank_rd_copy bank_wr_en* bank_wr_addr* bank_wr_copy bank_wr_data*}]
 set_output_delay {*}$outside -max 600 $to_bank
 set_output_delay {*}$outside -min 0 $to_bank
 
 # bank read data
-# the SRAM launches 50 ps early and its view gives 218 ps, 240 ps with the
-# 10% derate, so the data leave it at 190 ps. 350 ps leave the top 160 ps
+# the SRAM launches 90 ps early and its view gives 218 ps, 240 ps with the
+# 10% derate, so the data leave it at 150 ps. 350 ps leave the top 200 ps
 # for the copy select and the channel, and the tile 512 ps to the flop
 # behind its pin.
 set from_bank [get_ports bank_rd_data*]
