@@ -36,6 +36,23 @@ module gridder #(
   localparam logic [23:0] CHAIN_ORDER = {3'd4, 3'd3, 3'd2, 3'd7, 3'd1, 3'd6, 3'd0, 3'd5};
   localparam int          CROSS_STAGES = 2;
 
+  // A post reaches the register block after the slot's west stages and the
+  // drain queue after its east stages; the queue's pending register, the
+  // status pipe and the register block's input register follow. The
+  // register block keeps DRAIN_IDLE at 0 for the difference, counted from
+  // the cycle after the post arrives there.
+  function automatic int post_cover();
+    int lead;
+    lead = 0;
+    for (int k = 0; k < 8; k++) begin
+      if (int'(EAST_TAPS[2*k +: 2]) - int'(WEST_TAPS[2*k +: 2]) > lead) begin
+        lead = int'(EAST_TAPS[2*k +: 2]) - int'(WEST_TAPS[2*k +: 2]);
+      end
+    end
+    return lead + CROSS_STAGES + 1;
+  endfunction
+  localparam int POST_COVER = post_cover();
+
   // bank and status widths of the tile
   localparam int ADDRESS_BITS = $clog2(256 / LANES);
   localparam int DROP_BITS = $clog2(LANES + 1);
@@ -298,7 +315,8 @@ module gridder #(
   );
 
   gridder_reg_core #(
-    .LANES (LANES)
+    .LANES      (LANES),
+    .POST_COVER (POST_COVER)
   ) u_reg_core (
     .clk            (clk_core),
     .rst_n          (west_copy_n[9]),

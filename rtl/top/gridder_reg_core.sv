@@ -1,5 +1,8 @@
 module gridder_reg_core #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  // cycles for which a post keeps DRAIN_IDLE at 0, from the cycle after it
+  // arrives here; gridder sets it from the slots' register stages
+  parameter int POST_COVER = 5
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
@@ -58,6 +61,8 @@ module gridder_reg_core #(
   logic [31:0] register_value_q;
   logic [31:0] counter_value;
   logic [31:0] status_word;
+  logic        saturated_q;
+  logic [7:0]  sat_any_q;
 
   logic [7:0]                     vis_q;
   logic [7:0]                     post_q;
@@ -69,6 +74,7 @@ module gridder_reg_core #(
   logic        staging_empty_q;
   logic        drain_idle_q;
   logic [7:0]  tile_idle_q;
+  logic [$clog2(POST_COVER+1)-1:0] post_cover_q;
 
   gridder_sync u_request_sync (
     .clk      (clk),
@@ -170,7 +176,23 @@ module gridder_reg_core #(
     end
   end
 
-  assign status_word = {16'd0, tile_idle_q, 5'd0, drain_idle_q, staging_empty_q, clear_done_q};
+  // A subgrid counts as queued from its post. The post reaches this block
+  // by the slot's west stages, the drain queue by its east stages, and the
+  // queue's state comes back by the status pipe, so drain_idle_q can fall
+  // several cycles after the tile's idle has risen here. The cover holds
+  // DRAIN_IDLE at 0 over that span.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      post_cover_q <= '0;
+    end else if (|stat_post) begin
+      post_cover_q <= ($bits(post_cover_q))'(POST_COVER);
+    end else if (post_cover_q != '0) begin
+      post_cover_q <= post_cover_q - 1'b1;
+    end
+  end
+
+  assign status_word = {16'd0, tile_idle_q, 4'd0, saturated_q, drain_idle_q && (post_cover_q == '0),
+                        staging_empty_q, clear_done_q};
 
   // counters
   always_ff @(posedge clk) begin
@@ -201,6 +223,28 @@ module gridder_reg_core #(
         counter[t][2] <= counter[t][2] + 32'(drop_q[t]);
         counter[t][3] <= counter[t][3] + 32'(sat_q[t]);
       end
+    end
+  end
+
+  // any saturation counted since the last clear. sat_any_q[t] is high
+  // exactly when sat_q[t] is non-zero. It is registered from the counts'
+  // inputs, so the OR loads none of the count registers, whose paths into
+  // the counters are tight.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sat_any_q <= '0;
+    end else begin
+      for (int t = 0; t < 8; t++) begin
+        sat_any_q[t] <= |stat_sat[t];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_counts) begin
+      saturated_q <= 1'b0;
+    end else begin
+      saturated_q <= saturated_q | (|sat_any_q);
     end
   end
 
