@@ -9,7 +9,6 @@ include tools/tools.mk
 include flow/common/platform.mk
 include flow/$(LEVEL)/config.mk
 include flow/common/level.mk
-include $(wildcard flow/$(LEVEL)/eco.mk)
 
 .DEFAULT_GOAL := all
 
@@ -61,49 +60,40 @@ scan-test:
 reset-test:
 	SIMULATE="$(SIMULATE)" tests/reset/run.sh
 
-# release 1.2.1, STATUS.SATURATED: the patches of eco/saturated applied to
-# copies of the frozen rtl/, model/ and tb/, made again when the content of a
-# patch or of a frozen file changes, and the patched bench on that copy
-SATURATED_PATCHES = eco/saturated/rtl.patch eco/saturated/tb.patch
-SATURATED_SRC = build/saturated/src
+# the release bench: the patch of tests/bench applied to a copy of the
+# locked tb/, made again when the content of the patch or of tb/ changes
+BENCH_PATCH = tests/bench/gridder_tb.patch
+BENCH_SRC = build/bench-src
 
-build/saturated/sources.sum: FORCE
+build/bench-src.sum: FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $(SATURATED_PATCHES) $$(find rtl model tb -type f | sort) > $@.new
+	@sha256sum $(BENCH_PATCH) $$(find tb -type f | sort) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # a patch fails on a rejected hunk, and here also on a shifted one
-$(SATURATED_SRC)/stamp: build/saturated/sources.sum
-	rm -rf $(SATURATED_SRC)
-	mkdir -p $(SATURATED_SRC)
-	cp -r rtl model tb $(SATURATED_SRC)/
-	for patch_file in $(SATURATED_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch --fuzz=0 --forward --reject-file=- \
-	    -d $(SATURATED_SRC) -i $(CURDIR)/$$patch_file | tee build/saturated/patch.log; \
-	  if grep -q offset build/saturated/patch.log; then echo "$$patch_file applies only at an offset"; exit 1; fi; \
-	done
+$(BENCH_SRC)/stamp: build/bench-src.sum
+	rm -rf $(BENCH_SRC)
+	mkdir -p $(BENCH_SRC)
+	cp -r tb $(BENCH_SRC)/
+	patch -p1 --no-backup-if-mismatch --fuzz=0 --forward --reject-file=- \
+	  -d $(BENCH_SRC) -i $(CURDIR)/$(BENCH_PATCH) | tee build/bench-src.log
+	if grep -q offset build/bench-src.log; then echo "$(BENCH_PATCH) applies only at an offset"; exit 1; fi
 	cp $< $@
 
-.PHONY: saturated-sources saturated-bench
-saturated-sources: $(SATURATED_SRC)/stamp
+# the bench runs on the project's rtl/ and reads tests/ beside its tb/
+.PHONY: bench-sources bench
+bench-sources: $(BENCH_SRC)/stamp
+bench: $(BENCH_SRC)/stamp
+	ln -sfn $(CURDIR)/tests $(BENCH_SRC)/tests
+	ln -sfn $(CURDIR)/rtl $(BENCH_SRC)/rtl
+	ln -sfn $(CURDIR)/model $(BENCH_SRC)/model
+	OUT=$(CURDIR)/build/bench $(BENCH_SRC)/tb/run_bench.sh $(BENCH_RUNS)
 
-# the bench reads its inputs from tests/ beside its tb/
-saturated-bench: $(SATURATED_SRC)/stamp
-	ln -sfn $(CURDIR)/tests $(SATURATED_SRC)/tests
-	OUT=$(CURDIR)/build/saturated/bench $(SATURATED_SRC)/tb/run_bench.sh
-
-# the patched bench on four mutants of STATUS.SATURATED, each of which must
-# fail it
-.PHONY: saturated-mutants
-saturated-mutants: $(SATURATED_SRC)/stamp
-	ln -sfn $(CURDIR)/tests $(SATURATED_SRC)/tests
-	SATURATED_SRC=$(SATURATED_SRC) tests/saturated/run_mutants.sh
-
-# drc over seeded draws, outside CI: the recovered tile, then the top of the
-# latest release (the metal change of 1.2.1 on the recovered top)
+# drc over seeded draws, outside CI: the recovered tile, then the recovered
+# top
 DRC_SEEDS_TILE ?= $(shell seq 1 20)
 DRC_SEEDS_TOP ?= $(shell seq 1 40)
-DRC_TOP ?= gridder_saturated
+DRC_TOP ?= gridder_eco
 DRC_JOBS ?= 4
 DRC_BUDGET_MINUTES ?= 240
 .PHONY: drc-draws drc-draws-tile drc-draws-top

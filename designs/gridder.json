@@ -56,8 +56,8 @@
     "top": "gridder_tb",
     "files": [
       "model/gridder_model_pkg.sv",
-      "tb/gridder_tb_pkg.sv",
-      "tb/gridder_tb.sv"
+      "build/bench-src/tb/gridder_tb_pkg.sv",
+      "build/bench-src/tb/gridder_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -35,6 +35,7 @@ signoff_step() {
 mkdir -p build/signoff
 
 step coefficients tests/check_coefficients.sh
+step bench-sources make bench-sources
 step function signoff_step build/signoff/ci-function signoff/gridder.toml --only lock,design,bench,coverage,mutants
 step tile-layout make LEVEL=tile global equiv-global check-floorplan abstract views
 step tile-early signoff_step build/signoff/ci-tile-early signoff/gridder_tile.toml --early build/tile/5_global.def
