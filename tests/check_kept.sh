@@ -1,12 +1,11 @@
 #!/bin/bash
-# the files that a metal change of the top leaves as they were: the top's
-# abstract and every view of the tile, equal in two hand-offs' manifests by
-# size and SHA-256; a file missing from either fails
+# files that two hand-offs must hold equal, by size and SHA-256 in their
+# manifests; a file missing from either fails
 set -uo pipefail
 cd "$(dirname "$0")/.."
-base=${1:?give the base release manifest}
-changed=${2:?give the changed release manifest}
-kept=${KEPT_FILES:-gridder.lef gridder_func.sdc gridder_shift.sdc gridder_tile.lef gridder_tile.v gridder_tile.spef gridder_tile_slow.lib gridder_tile_fast.lib gridder_tile_typical.lib gridder_tile_func.sdc gridder_tile_shift.sdc gridder_tile.vt_counts.txt}
+base=${1:?give the earlier hand-off manifest}
+changed=${2:?give the later hand-off manifest}
+kept=${KEPT_FILES:?KEPT_FILES must name the files}
 
 for file in "$base" "$changed"; do
     if [ ! -s "$file" ]; then

@@ -1,8 +1,7 @@
 #!/bin/bash
-# both levels built, the five sign-off configurations run one at a time with
-# their figures recorded, then the own checks of the recovered layouts and of
-# the metal change on the recovered top; every step must pass, and the run
-# ends with one line per step
+# both levels built, the four sign-off configurations run one at a time with
+# their figures recorded, then the own checks of the recovered layouts; every
+# step must pass, and the run ends with one line per step
 set -uo pipefail
 cd "$(dirname "$0")/.."
 : "${SIMULATE:?SIMULATE must give the simulator command}"
@@ -40,31 +39,30 @@ summary() {
 
 mkdir -p build/signoff
 
+# the top's abstract and the tile's layout and views; the tile's func SDC
+# differs from 1.2's in comments alone
+kept_files="gridder.lef gridder_tile.lef gridder_tile.v gridder_tile.spef gridder_tile_slow.lib gridder_tile_fast.lib gridder_tile_typical.lib gridder_tile_shift.sdc gridder_tile.vt_counts.txt"
+
 # layouts of both levels, the recovery and the hand-off
 step build-tile make LEVEL=tile final final-views eco eco-views
 step build-top make LEVEL=top final-handoff routed-timing eco eco-views eco-routed-timing
 step handoff make handoff
-step build-saturated make LEVEL=top saturated-synth saturated-handoff
+step bench-sources make bench-sources
 if [ "$failed" -ne 0 ]; then
     results+=("FAIL  sign-off and own checks not run, since the build failed")
     summary
 fi
 
-# a rebuild gives each release's hand-off, byte for byte, and the metal
-# change leaves the abstracts and the tile's views as they were
+# a rebuild gives the release's hand-off, byte for byte, and the abstracts
+# and the tile's views are 1.2's
 step manifest tests/check_manifest.sh
-step manifest-1.2.1 tests/check_manifest.sh doc/handoff-1.2.1.manifest build/handoff-1.2.1/MANIFEST
-step views-kept tests/check_kept.sh build/handoff/MANIFEST build/handoff-1.2.1/MANIFEST
-
-# the metal change's netlist proved equal to the patched RTL
-step equiv-saturated make LEVEL=top saturated-equiv
+step kept env KEPT_FILES="$kept_files" tests/check_kept.sh doc/handoff-1.2.manifest build/handoff/MANIFEST
 
 # sign-off, each configuration after the one it reads
 step gridder_tile signoff_step build/signoff/tile-full signoff/gridder_tile.toml
 step gridder_tile_eco signoff_step build/signoff/tile-eco signoff/gridder_tile_eco.toml
 step gridder signoff_step build/signoff/top-full signoff/gridder.toml
 step gridder_eco signoff_step build/signoff/top-eco signoff/gridder_eco.toml
-step gridder_saturated signoff_step build/signoff/saturated signoff/gridder_saturated.toml
 
 # own checks of the recovered layouts
 step flat-timing make LEVEL=top eco-flat-timing
@@ -78,14 +76,5 @@ step vt-top make LEVEL=top vt-counts
 rm -f build/tile/eco/reports/spares.txt build/top/eco/reports/spares.txt
 step spares-tile make LEVEL=tile spares
 step spares-top make LEVEL=top spares
-
-# the same own checks of the metal change: its top with the recovered tile
-step flat-timing-saturated make LEVEL=top saturated-flat-timing
-step static-drop-saturated make LEVEL=top ir IR_STAGE=build/top/saturated/gridder
-step scan-saturated env SCAN_STAGE=saturated SCAN_TILE_STAGE=eco tests/scan/run.sh top
-step reset-saturated env RESET_SOURCES=build/saturated/src RESET_OUT=build/reset-saturated tests/reset/run.sh
-rm -f build/top/saturated/gridder.vt_counts.txt build/top/saturated/reports/spares.txt
-step vt-saturated make LEVEL=top saturated-vt-counts
-step spares-saturated make LEVEL=top build/top/saturated/reports/spares.txt
 
 summary

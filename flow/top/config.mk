@@ -190,11 +190,6 @@ EQUIV_REMOVE_PORTS = scan_out
 
 STAGES = floorplan pins power scan global detail cts groute route hold finish
 
-# metal-only change of function on the recovered top: STATUS.SATURATED
-# from spare cells, with the touched nets routed again on the signal layers
-# (flow/top/eco.mk)
-saturated_SETTINGS = $(route_SETTINGS) $(SPARE_SETTINGS)
-
 # the top's stream holds the tile's layout, so it is the hand-off's
 FINAL_GDS = build/top/handoff/$(DESIGN_NAME).gds
 

@@ -24,7 +24,7 @@ module ICGx1_ASAP7_75t_R (
 endmodule
 CELL
 
-# the base's RTL, or with RESET_SOURCES the patched copy of a change
+# the project's rtl/, or with RESET_SOURCES that of another copy
 sources=${RESET_SOURCES:-.}
 ls "$out/kit_cells.sv" $sources/rtl/common/*.sv $sources/rtl/tile/*.sv $sources/rtl/top/*.sv \
   $sources/tb/macros/*.sv tests/reset/reset_tb.sv > "$out/files.f"

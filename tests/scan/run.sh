@@ -7,8 +7,7 @@ cd "$root"
 : "${SIMULATE:?SIMULATE must give the simulator command}"
 
 # the routed netlists of stage final, or of the recovery with SCAN_STAGE=eco;
-# the top of the metal change with SCAN_STAGE=saturated and the recovered
-# tile (SCAN_TILE_STAGE=eco), which the change leaves as it is
+# SCAN_TILE_STAGE takes the tile from another stage than the top
 level=${1:-tile}
 stage=${SCAN_STAGE:-final}
 tile_stage=${SCAN_TILE_STAGE:-$stage}

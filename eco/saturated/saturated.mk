@@ -1,6 +1,7 @@
 # metal-only change of function on the recovered top (release 1.2.1): the
 # patched sources, their synthesis, the change made from spare cells on the
 # routed database, its stream, parasitics, views and proof
+saturated_SETTINGS = $(route_SETTINGS) $(SPARE_SETTINGS)
 SATURATED_SOURCES = build/saturated/src
 SATURATED_BUILD   = build/top/saturated
 SATURATED         = $(SATURATED_BUILD)/$(DESIGN_NAME)
