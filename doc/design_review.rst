@@ -21,8 +21,10 @@ that covers it. Bench runs are named by their plusargs (:doc:`verification`).
        a time, about 40 M visibilities/s
      - serious
      - Round-robin over runs whose tile has a credit. Full rate needs runs of
-       at most 16 beats, or of exactly 32, in rotation, stated as the host's
-       condition (at 17 to 31 a buffer holds no whole rotation)
+       one length, at most 16 beats or exactly 32, in rotation, with a source
+       that offers a beat every cycle or subgrids a multiple of the run
+       length, stated as the host's condition (at 17 to 31 a buffer holds no
+       whole rotation)
      - ``test=workload`` (measured rate), ``test=long_runs`` (rate against
        the formula at runs of 2, 4, 8, 16 and 64)
    * - DR-2
@@ -69,20 +71,19 @@ that covers it. Bench runs are named by their plusargs (:doc:`verification`).
      - Ungated SRAM clocks draw about 245 mW
      - serious
      - Each SRAM clock pin has its own gate on its enable
-     - sign-off power and drop on the routed top, which stop on the locked
-       macro entry (``signoff/pending``); the gates are in the RTL
+     - sign-off power and drop on the routed top; the gates are in the RTL
    * - DR-9
      - Hold at every SRAM input at FF, about -9 ps
      - serious
-     - SRAM clock pins scheduled about 50 ps before the tile port flops, off
-       the register tree
+     - SRAM clock pins scheduled 90 ps before the tile port flops, off the
+       register tree
      - sign-off hold at FF on the routed top (+8.9 ps on the tile's
        views); flat timing across both levels
    * - DR-10
      - Channel and row arithmetic over the 12 um limit, and one drain bus per
        slot needing 640 wires
      - moderate
-     - Rows 8 um apart, one registered drain chain through the slots
+     - Rows 10.88 um apart, one registered drain chain through the slots
      - the floorplan check in CI, global-route overflow at the top
    * - DR-11
      - ``LANES = 4`` does not fit the slot
@@ -109,8 +110,8 @@ that covers it. Bench runs are named by their plusargs (:doc:`verification`).
      - serious
      - The idle close applies only when the dispatcher has no closed buffer
        left
-     - ``test=gaps``. A related fault, an idle count that runs while the
-       writer stalls the input, is open in ``signoff/pending``
+     - ``test=gaps``. A related fault, an idle count that ran while the
+       writer stalled the input, is fixed in the RTL
    * - R-4
      - A core reset withdraws an acknowledge already given, and the access is
        repeated

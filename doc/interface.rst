@@ -228,10 +228,12 @@ second applies when runs are longer than 32 beats, since a 256-beat staging
 buffer then holds fewer than eight runs. The third is the drain's, one
 subgrid of 128 beats at a time.
 
-Full rate therefore needs runs of at most 16 beats, or of exactly 32, in
-rotation over the eight w-planes, and subgrids of at least 72 visibilities.
-The source must then offer one beat every two cycles. Longer runs and smaller
-subgrids are accepted at the lower rate that the formula gives. Runs of 17 to
+Full rate therefore needs runs of one length ``R``, at most 16 beats or
+exactly 32, in rotation over the eight w-planes (the run that a TLAST ends may
+be shorter), and subgrids of at least 72 visibilities. The source must then
+offer a beat in every cycle, or one beat every two cycles where ``N`` is a
+multiple of ``R``. Runs of mixed lengths are accepted at a lower rate, and
+longer runs and smaller subgrids at the lower rate that the formula gives. Runs of 17 to
 31 beats are accepted too, but a buffer then holds no whole number of
 rotations, so some tiles get one run of a buffer where others get two, and
 wait for the next buffer. Their rate is below the formula's (472.73 M
@@ -245,8 +247,9 @@ An access is a four-phase handshake. The host raises ``reg_req`` with
 ``reg_ack`` rises. The block raises ``reg_ack`` once the access has been
 performed in ``clk_core``. For a read, ``reg_rdata`` is valid while
 ``reg_ack`` is high. The host then drops ``reg_req``, and the block drops
-``reg_ack``. A new access starts only after ``reg_ack`` has fallen. An access
-takes about eight ``clk_reg`` cycles.
+``reg_ack``. A new access starts only after ``reg_ack`` has fallen.
+``reg_ack`` rises at most six ``clk_reg`` cycles after ``reg_req`` rises, and
+falls at most four cycles after ``reg_req`` falls.
 
 All registers are 32 bits. Bits not listed read as 0 and are ignored on write.
 An address that is not listed reads as 0, ignores writes and is acknowledged
@@ -275,13 +278,15 @@ normally.
      - Bit 0 ``CLEAR_DONE``: the bank clear after the last core reset has
        finished. Bit 1 ``STAGING_EMPTY``: both staging buffers are empty.
        Bit 2 ``DRAIN_IDLE``: no subgrid is queued or draining and the output
-       FIFO is empty. Bit 3 ``SATURATED``, from release 1.2.1: a
-       ``SAT_COUNT`` has counted a saturated component since the last
-       ``CLEAR_COUNTS`` write or core reset. It is set at the ``clk_core``
-       edge at which that counter counts, and stays set when a counter
-       wraps to 0. A register port reset alone leaves it. Bits 15:8
+       FIFO is empty. A subgrid counts as queued from its post. Bit 3
+       ``SATURATED``: a ``SAT_COUNT`` has counted a saturated component
+       since the last ``CLEAR_COUNTS`` write or core reset. It is set at the
+       ``clk_core`` edge at which that counter counts, and stays set when a
+       counter wraps to 0. A register port reset alone leaves it. Bits 15:8
        ``TILE_IDLE``: tile ``t`` holds no visibility and no update in
-       flight, and all its credits have returned.
+       flight, and all its credits have returned. While ``CLEAR_DONE`` is 0,
+       ``DRAIN_IDLE`` reads 0 and ``TILE_IDLE`` may read either value.
+       Releases before 1.2.1 read bit 3 as 0.
    * - 0x00C
      - ``PARAMS``
      - RO
@@ -331,8 +336,10 @@ Requests that meet
    * - Coefficient write while the tile grids
      - The write reaches the tile's registers within 8 ``clk_core`` cycles of
        its acknowledge. Weights of a visibility whose evaluation overlaps the
-       write may use old values for some taps and new for others, so the host
-       writes coefficients only while ``TILE_IDLE`` is set for that tile.
+       write may use old values for some taps and new for others. A
+       visibility uses the coefficients in force when its weights are
+       evaluated. The host writes a tile's coefficients only while
+       ``TILE_IDLE`` is set for that tile and ``STAGING_EMPTY`` is set.
    * - ``COEF_ALL`` and ``COEF`` to one register
      - The later access wins. Accesses are performed in the order of their
        handshakes.
@@ -340,15 +347,25 @@ Requests that meet
      - The clear wins and the event is not counted. A saturation in that
        cycle leaves ``SATURATED`` at 0.
    * - Counter read while the counter moves
-     - The value at the ``clk_core`` edge at which the read is performed.
+     - The value at the ``clk_core`` edge at which the read is performed. A
+       read includes every event at least five ``clk_core`` cycles before
+       ``reg_req`` rises, and none after ``reg_ack`` rises. A visibility or
+       subgrid counts from the write of its last update, a dropped cell from
+       its issue and a saturation from its add.
+   * - ``STATUS`` read while a subgrid passes through the block
+     - A read whose ``reg_req`` rises after the visibility that ends a
+       subgrid is accepted, and whose ``reg_ack`` rises before the last beat
+       of that subgrid leaves, never reads ``STAGING_EMPTY``, ``DRAIN_IDLE``
+       and the tile's ``TILE_IDLE`` all set.
    * - Visibility for a tile whose other copy is still draining
      - Held in staging and the tile's input FIFO. Other tiles go on.
    * - ``drain_tready`` low for a long time
      - The output FIFO fills, the drain stops, finished tiles wait for a free
        copy, and then ``vis_tready`` falls. No data is lost.
    * - ``ENABLE`` cleared in mid-subgrid
-     - Acceptance stops after the current cycle. Accepted beats are gridded,
-       and the open subgrid continues when ``ENABLE`` is set again.
+     - Acceptance stops after the current cycle. No beat is accepted once
+       ``reg_ack`` of that write has risen. Accepted beats are gridded, and
+       the open subgrid continues when ``ENABLE`` is set again.
 
 Resets
 ------
@@ -365,8 +382,9 @@ queued visibilities, the subgrids in progress and the contents of the output
 FIFO are discarded. ``CONTROL`` returns to 0, the counters and coefficients to
 0. ``vis_tready`` and ``drain_tvalid`` are low from the second ``clk_core``
 edge after ``rst_core_n`` falls until after the reset ends. The bank clear
-takes 64 ``clk_core`` cycles after the release. ``CLEAR_DONE`` then rises,
-and visibilities are accepted once ``ENABLE`` has been written to 1.
+ends ``256 / LANES + 11`` ``clk_core`` cycles after ``rst_core_n`` rises (75 at
+``LANES = 4``), and ``CLEAR_DONE`` reads 1 from three cycles later.
+Visibilities are accepted from then on once ``ENABLE`` has been written to 1.
 
 The data registers that no reset clears are the staging SRAMs, the grid bank
 SRAMs (cleared by the bank clear instead), and the data fields of pipeline

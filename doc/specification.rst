@@ -177,7 +177,7 @@ stalled. An update takes four cycles from read issue to write.
 The bound is seven cycles, and the three spare cycles are not used. Every
 slot has the same latency, because the tile is one hardened block and its
 forwarding window is built for one latency. The bank column stands across a
-6 um channel from its tile, so no slot needs a spare cycle.
+9.0 um channel from its tile, so no slot needs a spare cycle.
 
 An update B takes forwarded data from every older update A of the same cell
 and copy whose bank write edge is at or after B's bank read edge. With a

@@ -84,11 +84,10 @@ Slots and register stages
 -------------------------
 
 Five slots stand in the north row, tiles 0 to 4 from west to east, and three
-in the south row, tiles 5 to 7 under tiles 0 to 2. A slot is the tile (about
-57 um wide), a 6 um channel, bank column A, a second 6 um channel and bank
-column B. Each column holds four ``fakeregfile_64x64`` (8.36 x 28 um) with
-their pins on the west edge, so a slot is about 86 um wide and, with 6 um
-between slots and the 64 um west block, the north row is about 520 um long.
+in the south row, tiles 5 to 7 under tiles 0 to 2. A slot is the tile, a
+channel, bank column A, a second channel and bank column B, and each column
+holds four ``fakeregfile_64x64`` with their pins on the west edge. The widths
+are those of the floorplan in :doc:`specification`.
 The tile's bank path crosses the switch in one cycle each way with no
 register, as in the update table of :doc:`specification`.
 
@@ -100,7 +99,11 @@ configuration bus and, in the other direction, to the credit and status
 pulses. The east stages count the registers between the drain unit's command
 register and the bank switch's command register, over the distance from the
 middle of the notch's top edge (about 416 um) to the slot's first bank
-channel. The same count is used on the posts back to the drain queue.
+channel. The same count is used on the posts back to the drain queue. The
+distances in the table were taken from an estimate of the floorplan made
+before it was frozen, with slots of about 86 um, 6 um apart, and a 64 um west
+block. The stage counts that they give are parameters of the RTL, and
+sign-off times every path through the stages on the frozen floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +189,18 @@ the chain stages that follow the slot. The stage counts are the parameters
 ``clear_done`` and ``DRAIN_IDLE`` cross the 350 um from the drain unit to the
 west block through two stages.
 
+A post reaches the register block through the west stages and the drain queue
+through the east stages, and the queue's state comes back through the status
+pipe, so ``drain_idle_q`` falls up to four cycles after the tile's idle has
+risen in the register block (tile 5, with two east stages and no west stage). A post
+that arrives in the register block holds ``DRAIN_IDLE`` at 0 for the next
+``POST_COVER`` cycles, the largest east-minus-west difference plus the
+queue's pending register, the two status stages and the input register less
+the cover's own register (5). The hand-over from staging to a tile needs no
+cover. The last grant of a buffer takes the tile's credit, and
+``tile_quiet`` falls in the cycle in which the buffer's release raises
+``staging_empty``, so both reach the register block together.
+
 Staging
 -------
 
@@ -221,7 +236,11 @@ holds at most 253 beats and at most 15 runs once the first two of those beats
 are counted. Whether they open a run is known in the current cycle, from the
 input register and the port, so only the third is taken as a possible new
 run. The writer then stops one run before a close, and the tiles' shares of a
-buffer stay equal for runs of up to 16 beats.
+buffer stay equal for runs of one length up to 16 beats. With runs of mixed
+lengths, or a source offering one beat every two cycles where the subgrid is
+no multiple of the run length, the buffer that holds the short runs is
+dispatched before the next one is full, and the rate falls below the tiles'
+(:doc:`interface`, Throughput).
 
 Dispatch
 --------
@@ -310,8 +329,7 @@ straight to the output register.
 
 After each core reset the drain unit sends 64 clear commands to every slot at
 once, words 0 to 63, waits 8 cycles for the farthest slot and then sets
-``clear_done``. This happens 75 ``clk_core`` cycles after ``rst_core_n``
-rises, and ``CLEAR_DONE`` reads 1 from three cycles later.
+``clear_done``, at the cycle that :doc:`interface` gives under Resets.
 
 Registers
 ---------
@@ -417,8 +435,9 @@ register with a synchronous reset is in the table below, and no other one is.
    * - ``u_reg_core``
      - ``phase``, ``core_ack``, ``enable``, ``config_valid``,
        ``read_register``, ``read_counter``, ``clear_done_q``,
-       ``staging_empty_q``, ``drain_idle_q``, ``tile_idle_q``, ``vis_q``,
-       ``post_q``, ``drop_q``, ``sat_q``, ``counter``
+       ``staging_empty_q``, ``drain_idle_q``, ``tile_idle_q``,
+       ``post_cover_q``, ``vis_q``, ``post_q``, ``drop_q``, ``sat_q``,
+       ``sat_any_q``, ``saturated_q``, ``counter``
    * - ``u_bank*``
      - ``read_q``, ``read_copy_q``, ``zero_lanes_q``, ``zero_both_q``,
        ``zero_copy_q``, ``drain_pair_q``, ``drain_copy_q``, ``free_q``,
@@ -534,45 +553,25 @@ chains through the top hold 44 flops more, and chain 8 holds 66.
 
 Each group is fitted as two halves of seven cells, each half to the free
 row stretch nearest the group's centre (``flow/common/spares.tcl``). In the
-tile every group came to stand in adjacent rows. The top's rows are cut by
-the macros and their channels, and there the halves were fitted apart: in 13
-of the 23 groups the halves stand 10 to 55 um apart in y (g16 and g17 of the
-register block at 29 and 55 um), and the halves of g02 and g22 lie 33 and 69
-um apart along their rows, as read from the recovered top's placement. This
-was found in the change of release 1.2.1, after 1.2 was released, and the
-1.2 base keeps it: a group's distances below count from its centre, while a
-change that joins cells of both halves crosses that gap too. The change of
-1.2.1 plans on each spare's own place for that reason
-(``runs/top-25-saturated-eco.rst``). A new base should fit both halves of a
-group together.
+tile every group stands in adjacent rows. The top's rows are cut by the
+macros and their channels, and there the halves are fitted apart: on the
+recovered top of 1.3, in 11 of the 23 groups the halves stand 12 to 56 um
+apart in y (g16 and g17 of the register block at 54 um), and the halves of
+g02 and g22 lie about 33 and 69 um apart along their rows. A change that joins
+cells of both halves crosses that gap too, so a change plans on each spare's
+own place, not on the group's centre.
 
-On the recovered top the mean distance from a cell to its nearest group is
-25.2 um along x and y, and the largest is 109.1 um, for an SRAM clock gate
-at the pin edge of a bank column, where the channels hold little other
-logic. The clock tree's buffers are left out of that figure, since a change
-in metal keeps the tree. Over 109 um the wire has 3.5 kOhm and 18.9 fF by
-the platform's estimate, so its own delay is 33 ps. An x1 spare gate drives
-it in about 141 ps at SS, and the group's ``BUFx2`` in about 89 ps. A change
-that reaches the farthest logic therefore pays up to about 150 ps, 17% of
-the 889 ps period, and a change at the register block, whose four groups
-lie among its registers, pays little.
-
-The change of release 1.2.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``STATUS.SATURATED`` of release 1.2.1 is made from these spares on the
-recovered top by ``flow/top/eco/saturated.tcl`` (``make LEVEL=top
-saturated``). It plans the whole change before it joins a pin: each gate of
-the change takes a spare of its role and then moves or swaps until no move
-lowers the cost of its hops, counted from each spare's own place, with eight
-times the length beyond 45 um. The reset comes from the nearest of its 21
-buffered copies at the level that a gate needs, and a joined pin beyond
-50 um of its driver is reached through a group's ``BUFx2``. The change
-takes 52 spares from 9 groups, the four of the register block among them
-(g14, g15 and g16 in use, g17 untouched), and leaves 247 of the 299 beside the ties; the slot flops
-stand in g14, g05, g06, g01, g00 and g20, near the return stages and the
-tiles' pins of their slots. ``runs/top-25-saturated-eco.rst`` lists the
-spares used and left in each group, and :doc:`release` the figures.
+On the recovered top of 1.3 the mean distance from a cell to its nearest
+group is 25.4 um along x and y, and the largest is 114.6 um, for an SRAM
+clock gate at the pin edge of a bank column, where the channels hold little
+other logic (``make LEVEL=top spares``). The clock tree's buffers are left out
+of that figure, since a change in metal keeps the tree. For 1.2's largest
+distance, 109.1 um, the platform's estimate gave the wire 3.5 kOhm and
+18.9 fF, so 33 ps of its own delay, and an x1 spare gate drove it in about
+141 ps at SS, the group's ``BUFx2`` in about 89 ps. A change that reaches the
+farthest logic therefore pays about 150 ps, 17% of the 889 ps period, and a
+change at the register block, whose four groups lie among its registers,
+pays little. Every spare of 1.3 is free.
 
 Cells of the routed top
 -----------------------
