@@ -44,8 +44,8 @@
       "rtl/top/gridder_staging_writer.sv",
       "rtl/top/gridder_tap_bus.sv",
       "model/gridder_model_pkg.sv",
-      "tb/gridder_tb_pkg.sv",
-      "tb/gridder_tb.sv"
+      "build/bench-src/tb/gridder_tb_pkg.sv",
+      "build/bench-src/tb/gridder_tb.sv"
     ],
     "inc": [],
     "data": [
