@@ -17,13 +17,10 @@ views before recovery stay buildable (``make LEVEL=tile final-views``,
 ``make LEVEL=top final-handoff``), since the top's flow and the recovery read
 them.
 
-Release 1.2.1 has a hand-off of its own, ``make LEVEL=top
-saturated-handoff`` into ``build/handoff-1.2.1/``: the same files, the top's
-GDS, netlist, SPEF, Liberty, Vt counts and picture from the top of the
-metal change (``build/top/saturated/``), and the tile's views, the top's LEF
-and its SDCs from the recovered databases as above, equal to 1.2's by
-checksum (``doc/release.rst``, Release 1.2.1). In it ``STATUS`` bit 3 is
-``SATURATED``; in 1.2 it reads 0.
+In release 1.3 the top's LEF and every view of the tile equal 1.2's by
+checksum, and the tile's func SDC differs from 1.2's in comments alone
+(``doc/handoff.manifest``, ``doc/handoff-1.2.manifest``). ``STATUS`` bit 3
+is ``SATURATED`` from release 1.2.1 on.
 
 .. list-table::
    :header-rows: 1
@@ -197,17 +194,17 @@ Threshold mix
      - 2,554 (10.0%)
      - 244.3 uW
    * - top
-     - 32,134
-     - 29,306 (91.2%)
-     - 1,894 (5.9%)
-     - 934 (2.9%)
-     - 182.7 uW
+     - 32,494
+     - 29,575 (91.0%)
+     - 1,973 (6.1%)
+     - 946 (2.9%)
+     - 177.2 uW
 
-The counts are of the recovered databases of release 1.2, from the build of
-commit ``5a6e0b7`` (``make handoff``, ``gridder_tile.vt_counts.txt`` and
-``gridder.vt_counts.txt``), and take in the spare cells. The top's count
-leaves out its eight tiles, so the whole macro holds 236,990 cells, 77.5%
-of them RVT and 9.0% SLVT. The leakage excludes the SRAMs.
+The counts are of the recovered databases of release 1.3, from ``make
+handoff`` on commit ``34e7daf`` (``gridder_tile.vt_counts.txt`` and
+``gridder.vt_counts.txt``; the tile's equal 1.2's), and take in the spare
+cells. The top's count leaves out its eight tiles, so the whole macro holds
+237,350 cells, 77.5% of them RVT and 9.0% SLVT. The leakage excludes the SRAMs.
 
 Spare cells
 -----------
@@ -219,6 +216,4 @@ metal alone: 18 groups of 14 in the tile and 23 at the top, named
 netlists, the parasitics and the streams like any other cell. Their gates
 drive nothing and their inputs are tied low. Their flops are on the scan
 chains, so the chain lengths of both levels include them, and they hold no
-function until a change uses them. In release 1.2.1, 52 of the top's spares
-hold ``STATUS.SATURATED``: their inputs are no longer tied, and their
-outputs drive the change's nets (``runs/top-25-saturated-eco.rst``).
+function until a change uses them. In release 1.3 every spare is free.

@@ -577,66 +577,78 @@ Cells of the routed top
 -----------------------
 
 Synthesis gives the top 26,003 cells in releases 1.1 and 1.2 (26,235 in
-1.0), 74 macros aside. The routed database holds 31,359 in 1.1 (30,972 in
-1.0) and 31,812 in 1.2 besides its 322 spare cells, counted without taps,
-fill and macros by ``make LEVEL=top cell-classes``, which reads the final
-database and sorts its cells by the step that made them. The 1.0 figures are
+1.0) and 26,404 in 1.3, 74 macros aside. The routed database holds 31,359 in
+1.1 (30,972 in 1.0), 31,812 in 1.2 and 32,172 in 1.3 besides its 322 spare
+cells, counted without taps, fill and macros by ``make LEVEL=top
+cell-classes``, which reads the final database and sorts its cells by the
+step that made them. The 1.0 figures are
 from run 17 (``runs/top-16-cell-classes.rst``), the 1.1 figures from run B
-(``runs/top-19-recovery.rst``) and the 1.2 figures from the build of commit
-``2ce835c`` (``runs/top-22-spares.rst``).
+(``runs/top-19-recovery.rst``), the 1.2 figures from the build of commit
+``2ce835c`` (``runs/top-22-spares.rst``) and the 1.3 figures from the build
+of commit ``34e7daf`` (``runs/top-27-status-cover.rst``). The twelve flops
+of 1.3 beyond 1.2's hold ``SATURATED`` and the post cover.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 9 9 9 51
+   :widths: 20 8 8 8 8 48
 
    * - Class
      - 1.0
      - 1.1
      - 1.2
+     - 1.3
      - Cause
    * - Flops
      - 5,980
      - 5,980
      - 5,980
+     - 5,992
      - Synthesis. Each is swapped for its scan twin after the floorplan,
        which costs area but no cells.
    * - Logic
      - 18,460
      - 18,785
      - 18,793
+     - 18,623
      - Synthesis, with gates that the repairs resized
    * - Restructured logic
      - 847
      - 42
      - 444
+     - 812
      - Gates that timing repair rebuilt in place of synthesized ones
    * - Clock gates
      - 868
      - 868
      - 868
+     - 869
      - Synthesis on data enables, and one gate for each SRAM clock pin
    * - Clock tree buffers
      - 456
      - 337
      - 438
+     - 427
      - Two trees, the branches that hang the SRAM clocks at their targets,
        and the ``clk_reg`` tree
    * - Port buffers
      - 287
      - 288
      - 287
+     - 288
      - One buffer at every signal input and output, so that the budgets
        see one known cell at each port
    * - Repeaters
      - 2,619
      - 2,822
      - 2,515
+     - 2,650
      - Slew and load limits on nets across the die, which is 557 um wide,
        among them the tree of ``scan_en``, which reaches 6,836 pins
    * - Hold buffers
      - 1,373
      - 2,156
      - 2,407
+     - 2,431
      - Paths from the tiles into the banks and the shift paths. In 1.1 the
        repair may take the library's hold buffers, mostly the smallest
        (``HB1xp67``), which take 0.07 mW in all.
@@ -644,15 +656,18 @@ from run 17 (``runs/top-16-cell-classes.rst``), the 1.1 figures from run B
      - 4
      - 3
      - 2
+     - 3
      - Buffers at the chain outputs
    * - Ties
      - 78
      - 78
      - 78
+     - 77
      - Constant inputs of the SRAMs
    * - Spare cells
      -
      -
+     - 322
      - 322
      - The spare groups (Spare cells above), apart from the total
 

@@ -585,16 +585,16 @@ from the RTL; neither was proved by a tool.
        bits 47 to 24. The mutant is equivalent, which the sign-off command's
        own proof did not settle
 
-Release 1.2.1: STATUS.SATURATED
--------------------------------
+Release bench
+-------------
 
-From release 1.2.1, ``STATUS`` bit 3 is ``SATURATED`` (:doc:`interface`).
-The change comes as patches (``eco/saturated/rtl.patch`` and
-``eco/saturated/tb.patch``) that make applies to a copy of ``rtl/``,
-``model/`` and ``tb/`` in ``build/saturated/src``; the base's bench stays as
-it is and checks bit 3 as 0, as 1.2 has it. The patched bench
-(``make saturated-bench``, and sign-off's design, bench, coverage and
-mutant checks of ``gridder_saturated``) adds:
+The bench in ``tb/`` is locked. The RTL of release 1.3 adds ``STATUS`` bit 3,
+``SATURATED``, and the post cover behind ``DRAIN_IDLE`` (:doc:`interface`),
+so the release bench is ``tb/`` with ``tests/bench/gridder_tb.patch``
+applied, which ``make bench-sources`` writes to ``build/bench-src/tb``.
+``make bench`` runs it on ``rtl/``, and the top's design, bench, coverage
+and mutant checks at sign-off and in CI read it. It keeps the base's twelve
+runs, the sign-off command's limit, and adds:
 
 - at every ``STATUS`` read, bit 3 against the model: set exactly when a
   ``SAT_COUNT`` of the model has counted since the last ``CLEAR_COUNTS`` or
@@ -607,32 +607,43 @@ mutant checks of ``gridder_saturated``) adds:
   checked against ``SAT_COUNT``, which the clear also wins;
 - at the end of ``reset_both``, a core reset in mid-traffic, after which the
   bit reads 0, and a reset of the register port alone, after which it reads
-  as before.
+  as before;
+- at the end of ``gaps``, a ``STATUS`` sweep. One process reads ``STATUS``
+  back to back, one read every nine ``clk_reg`` cycles, while one-visibility
+  subgrids pass through the block. The span is one read period measured at
+  the ports, plus one or two cycles, made odd (103 ``clk_core`` cycles), and
+  the sweep makes four spans of rounds (412). Round ``r`` offers its
+  visibility ``r mod span`` cycles after a rise of ``reg_req``, so each
+  round comes one cycle later. Even rounds take tile 5 alone, which has the
+  longest hand-over, and odd rounds take the other tiles alone and the pairs
+  (5, 0), (0, 5), (1, 2), (3, 4) and (6, 7), the second one cycle after the
+  first. A read counts as performed while a tile's subgrid is in the block
+  when its ``reg_req`` rose after the subgrid's last visibility was accepted
+  and its ``reg_ack`` rose before the subgrid's last drain beat was taken,
+  since the perform edge is not seen at the ports. Such a read fails the run
+  if it shows ``STAGING_EMPTY``, ``DRAIN_IDLE`` and that tile's
+  ``TILE_IDLE`` all set. The sweep also fails with fewer in-block reads than
+  rounds, or a subgrid not drained. The ``gaps`` run gets a watchdog of
+  300 us for it.
 
-The patched bench keeps the base's 12 runs and passed them in 26.5 s. Four
-mutants of the bit (``make saturated-mutants``, ``tests/saturated``), each a
-copy of the patched RTL with one fault, must each fail a run, and each did
-in the run made when the scripts were added (14 min 23 s for the four, on
-four cores beside ``make signoff``). The check was seen to fail once, with
-a stand-in bench that passes every run: all four mutants were reported as
-surviving and it exited 1. Its edits fail where they do not apply exactly
-once, as on the unpatched RTL.
+The sweep was seen to fail on the RTL of release 1.2.1 (``gaps`` FAIL, 15
+reads, 12 of them reading all idle), and on the 1.3 RTL with ``POST_COVER``
+one cycle short (2 reads, both tile 5 at 0x0000FF07); it passes on the
+1.3 RTL with 800 in-block reads of 1,326. These runs were made with
+``build/bench-src/tb/run_bench.sh gaps`` and ``RTL`` pointing to each copy,
+on the commit that added the patch. Over seeds 2 to 9 of the bench, which
+change the phase and period of ``clk_reg``, the 1.3 RTL passed the sweep,
+and the short cover and 1.2.1's RTL failed it on every seed (2 or 3 and 12
+to 16 reads). Each tile other than 5, and each pair, gets about 17 rounds
+spaced 24 offsets apart, so a window of one cycle on those tiles is met
+only by chance; tile 5 meets every offset twice.
 
-.. list-table::
-   :header-rows: 1
+The patched bench passed all twelve runs on the 1.3 RTL in 28.0 s of wall
+time in its own runner (``make bench``, ``gaps`` 7.8 s with the sweep), on a
+machine shared with a sign-off run.
 
-   * - Mutant
-     - Fault
-     - Runs that fail
-   * - ``set_wins``
-     - a saturation in the cycle of ``CLEAR_COUNTS`` wins over the clear
-     - ``saturation``
-   * - ``port_reset_clears``
-     - a reset of the register port alone clears the bit
-     - ``reset_both``
-   * - ``core_reset_alone_keeps``
-     - a core reset clears the bit only with the register port's reset
-     - ``reset_both``
-   * - ``never_set``
-     - the bit is never set
-     - ``saturation``, ``reset_both``
+The four mutants of ``SATURATED`` that release 1.2.1 ran on its patched RTL
+are kept with its metal change in ``eco/saturated`` and run at the commit
+that its note names; each failed the patched bench there. In 1.3 the bit is
+part of ``rtl/``, and the sign-off command's mutant check covers it with the
+rest of the top.

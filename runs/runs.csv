@@ -81,3 +81,5 @@ release-1.2-top-eco,top,edb74d3,eco,0.0,0.0,10.5,,0,,32134,"signoff run --releas
 top-25,top,d8657d1,saturated,0.0,0.0,10.5,,0,,32134,"attempt 4 of the metal change: planned on each spare's place, 52 spares (3 BUFx2), 101 nets; gridder_saturated SIGNOFF PASS, 30 checks, recorded; setup +45.9 ps, hold +10.5 ps, drop 1.050%, 177 nets rerouted, 0 cells added/removed/moved/resized; whole-top proof undecided after 2,042 s"
 top-26,both,0498164,signoff,0.0,0.0,10.5,,0,,,"make signoff on a fresh clone: 27 steps passed in 3 h 42 min at SIGNOFF_JOBS=10; five configurations SIGNOFF PASS recorded (gridder_saturated 30 checks, +45.9/+10.5 ps); both manifests repeated; the checker's proof of the change a listed miss (undecided), passed since with the base's hints"
 release-1.2.1,top,d955c65,saturated,0.0,0.0,10.5,,0,,32134,"signoff run --release gridder_saturated beside make signoff: SIGNOFF PASS, 31 checks, lock, levels and record pass"
+top-27,top,34e7daf,eco,0.0,0.0,10.3,,0,,32494,"release 1.3 top laid out from its RTL (post cover of DRAIN_IDLE, STATUS.SATURATED in rtl/) on 1.2's floorplan, outline and pins with 1.2's tile; flow setup +53.9 ps SS after recovery, 26,404 synthesized cells, 2,431 hold buffers; routed top proved equivalent to rtl/"
+top-28,both,50c8123,signoff,0.0,0.0,10.3,,0,,,"make signoff on a fresh clone: 19 steps passed in 1 h 5 min at SIGNOFF_JOBS=10 on layouts built from an empty folder by a first run of 34e7daf (stopped at the tile's bench, which read the locked bench); gridder_tile +29.5/+7.0 ps, gridder_tile_eco +19.4/+8.9 ps, gridder +50.0/+10.3 ps, gridder_eco +49.2/+10.3 ps; hand-off equal to the manifest"
