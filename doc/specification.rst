@@ -331,7 +331,10 @@ tile's die is 59.994 x 119.88 um, with a core of 57.834 x 117.72 um that its
 cells fill to 58.1% at the floorplan. The top's die is 556.58 x 258.66 um, the
 notch 222.64 x 116.37 um at the southeast corner, so the L covers
 118,056 um2. Later changes to the RTL need a reason from a report, a review
-or a failing test, and are recorded in ``runs/``.
+or a failing test, and are recorded in ``runs/``. Since the freeze the
+register block has taken ``STATUS.SATURATED`` and the post cover of
+``DRAIN_IDLE`` (``runs/top-25-saturated-eco.rst``,
+``runs/top-27-status-cover.rst``), and the outlines are unchanged.
 
 Clock, power and test
 ---------------------
