@@ -1,3 +1,120 @@
+Release 1.3
+===========
+
+Release 1.3 mends ``STATUS``, which read all idle for a few cycles after a
+tile posted a finished subgrid, while the subgrid had still to leave on the
+drain port. A post now holds ``DRAIN_IDLE`` at 0 for ``POST_COVER`` cycles
+(5), so a subgrid counts as queued from its post (:doc:`interface`,
+:doc:`top`). ``STATUS.SATURATED`` of 1.2.1 stands in ``rtl/`` with it, and
+the top is laid out again from its RTL. The tile, both outlines, the pins,
+the port budgets and every limit are 1.2's; the top's LEF and every view of
+the tile equal 1.2's by checksum, and the tile's func SDC differs in
+comments alone. ``runs/top-27-status-cover.rst`` gives the build and
+``runs/top-28-signoff.rst`` the sign-off.
+
+Changes
+-------
+
+- The register block's ``post_cover_q`` (three flops) is loaded with
+  ``POST_COVER`` by any post and counts down; ``DRAIN_IDLE`` reads 0 while
+  it is not zero. ``gridder`` sets ``POST_COVER`` from ``WEST_TAPS``,
+  ``EAST_TAPS`` and ``CROSS_STAGES``.
+- ``sat_any_q`` and ``saturated_q`` of 1.2.1 are part of ``rtl/``. The
+  metal change, its configuration and its mutants left the build for
+  ``eco/saturated``.
+- The release bench is the locked bench with ``tests/bench/gridder_tb.patch``
+  (:doc:`verification`, Release bench). Both levels' designs read it.
+- ``make signoff`` runs four configurations and compares the top's LEF and
+  the tile's views with 1.2's manifest (``tests/check_kept.sh``).
+- The tile's functional constraints state the SRAM clocks' lead of 90 ps in
+  their comments; no value changed.
+
+Sign-off of release 1.3
+-----------------------
+
+``make signoff`` passed all 19 steps on a fresh clone of ``50c8123`` in
+1 h 5 min at ``SIGNOFF_JOBS=10``, on layouts that a first run of the same
+layout inputs (``34e7daf``) had built from an empty folder and matched to
+``doc/handoff.manifest``; that first run stopped at the tile's bench, which
+still read the locked bench (``runs/top-28-signoff.rst``). All four
+configurations gave SIGNOFF PASS with ``--record``, the hand-off equalled
+its manifest, the kept files equalled 1.2's, and every own check passed.
+``signoff run --release`` then gave SIGNOFF PASS for ``gridder_tile_eco``
+(29 checks) and ``gridder_eco`` (31 checks) on a fresh clone of ``255e3b1``,
+built from an empty folder (``runs/release-1.3.rst``).
+
+Before and after
+----------------
+
+Figures of 1.2 are from ``make signoff`` on ``5a6e0b7``, and of 1.3 from
+``make signoff`` on ``50c8123``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - Top setup at SS, before and after recovery
+     - +54.5 ps, +49.7 ps
+     - +50.0 ps, +49.2 ps
+   * - Top hold at FF, before and after recovery
+     - +10.4 ps, +10.5 ps
+     - +10.3 ps, +10.3 ps
+   * - Top power after recovery, own cells
+     - 261.8 mW, 11.31 mW
+     - 260.8 mW, 11.25 mW
+   * - Sign-off drop after recovery
+     - 1.051%
+     - 1.068%
+   * - Top cells placed, synthesized
+     - 31,812, 26,003
+     - 32,172, 26,404
+   * - Top hold buffers
+     - 2,407
+     - 2,431
+   * - Top RVT and SLVT
+     - 91.2%, 2.9%
+     - 91.0%, 2.9%
+   * - Flat timing, setup at SS and hold at FF
+     - +15.3 ps, +9.0 ps
+     - +15.3 ps, +9.0 ps
+   * - Tile power after recovery
+     - 8.390 mW
+     - 8.350 mW
+   * - Mutants caught, top
+     - 93.3%, 95% in control
+     - 93.3%, 95% in control
+
+Hand-off
+--------
+
+``doc/handoff.manifest`` is the manifest of release 1.3, which ``make
+signoff`` repeated from a fresh clone built from an empty folder:
+
+.. code-block:: text
+
+      191974376  52fdcb4b833e35f0b93380f0c1e8736b814e3722660c602379cd5edd55e577bd  gridder.gds
+          73772  d546af396721e7aeb98708c3e0f65c6fe3e48a250576e887a30f69f8fd1e5854  gridder.lef
+        1106047  cb249059905628bc409630e07e8ad73057ae5704ba81d6613723575bc1f40cae  gridder.png
+      114519836  b91a1b83a08e5c6ac1118adbb707d767a0a9572abd529f790a21500b32e3fe76  gridder.spef
+        7711682  c085e9dda55a2e44ca2483416524166671fb81169819bdd92f1c98e9ea28ebab  gridder.v
+             98  5576fb3a43a3436dcf8d83ad15c983518b25b5066ae4b9378732fdd248c44660  gridder.vt_counts.txt
+         772323  aa7cdcaa12a3761bdd2f87e60216b511af095e9f250589074bf11b7a8f3a8155  gridder_fast.lib
+           5698  98fed0206418e6c0e5d5434510bc361db191920be8722f25c48ecca6e04b3cb4  gridder_func.sdc
+           4570  aaa52e0e52c0c78639537ee1a08eb39045db5ee062623f623c7f61eb6ce798f2  gridder_shift.sdc
+         751967  f36ccf0df50ee084f2566ba5b267363878118fdce7b5a5c9824daec3e12a1dfd  gridder_slow.lib
+         113017  a450cedc5e6d0186fbfef765a7d9bdc518ed9ea4ae1ea25c3eb5e79dbd349a7f  gridder_tile.lef
+       40586152  3e88f5bc2e158f809a0ded27c28a072b5288c5b40b1cf8641e99e77286567dc3  gridder_tile.spef
+        3125654  9e96c901a6187085d370b66c92275f5acc12f33bc261f73d715f665db53a9a19  gridder_tile.v
+            101  fecf7f333f912bfd05593286a6b6b0fff036b73f2edac3debe5dfd69c606d5bc  gridder_tile.vt_counts.txt
+        1935628  13f8f611efbea6a92a8d66914bca6ba225c67424013087a5e2a6f14846fc0cfd  gridder_tile_fast.lib
+           3061  ddaf44d61b1a62cc21d867fd7ba7f0e18debe523585edb2f387c936224e451d5  gridder_tile_func.sdc
+            944  875afb87cb2efad871547449f17cbd0ca11fcdc0775c2144c8d9152315709450  gridder_tile_shift.sdc
+        1855939  1abb79c382b5fcf3fd6e22dd21346112044119491385740afac3ce3a3fc9e8b0  gridder_tile_slow.lib
+        1855803  25fcbda9aa6b1e1444f7641e379a863e289954f2c405f53f71fcecd8d231d30d  gridder_tile_typical.lib
+         774231  652498dee0b89e1020518bbba914e42746fc4ed7ac6e54e29dcd7c97ce921400  gridder_typical.lib
+
 Release 1.2.1
 =============
 
@@ -12,7 +129,8 @@ which make applies to a copy. The change script is
 ``flow/top/eco/saturated.tcl``, the configuration
 ``signoff/gridder_saturated.toml``, and ``runs/top-23-saturated-eco.rst`` and
 ``runs/top-25-saturated-eco.rst`` give its four attempts. The design inputs
-are those of commit ``0498164``.
+are those of commit ``0498164``. From release 1.3 these files stand in
+``eco/saturated``, outside the build, and run at commit ``7fbab34``.
 
 The change
 ----------
@@ -168,10 +286,11 @@ traced.
 Hand-off
 --------
 
-``make LEVEL=top saturated-handoff`` builds the hand-off of 1.2.1 into
-``build/handoff-1.2.1``; ``doc/handoff-1.2.1.manifest`` is its manifest,
-which ``make signoff`` repeats. ``tests/check_kept.sh`` compares it with the
-1.2 hand-off that ``make handoff`` builds: ``gridder.lef``, the top's two
+At commit ``7fbab34``, ``make LEVEL=top saturated-handoff`` builds the
+hand-off of 1.2.1 into ``build/handoff-1.2.1``.
+``eco/saturated/handoff-1.2.1.manifest`` is its manifest, which ``make
+signoff`` repeated there. ``tests/check_kept.sh`` compared it with the 1.2
+hand-off: ``gridder.lef``, the top's two
 SDC files and every view of the tile (LEF, netlist, SPEF, the three Liberty
 files, both SDC files and the Vt counts) are 1.2's by size and SHA-256. The
 top's GDS, netlist, SPEF and Liberty are new.
@@ -199,9 +318,9 @@ top's GDS, netlist, SPEF and Liberty are new.
         1855803  25fcbda9aa6b1e1444f7641e379a863e289954f2c405f53f71fcecd8d231d30d  gridder_tile_typical.lib
          777036  b565f7b1d36f3e074fa9105c5b19088cbd1ec4bb3d90738a9a1732bdf3fa96b2  gridder_typical.lib
 
-Release 1.2 stays buildable from this commit and from ``edb74d3``: its
-inputs are unchanged, and ``make signoff`` rebuilds its hand-off equal to
-``doc/handoff.manifest``.
+Releases 1.2 and 1.2.1 are built from commit ``7fbab34``, where ``make
+signoff`` rebuilds both hand-offs equal to their manifests, now
+``doc/handoff-1.2.manifest`` and ``eco/saturated/handoff-1.2.1.manifest``.
 
 
 Release 1.2
@@ -344,7 +463,7 @@ sign-off's, the 1.1 figures derived from its recorded cell area.
 Hand-off
 --------
 
-``doc/handoff.manifest`` is the manifest of release 1.2, which ``make
+``doc/handoff-1.2.manifest`` is the manifest of release 1.2, which ``make
 signoff`` repeated from a fresh clone. ``gridder.lef``, ``gridder_tile.lef``
 and the four SDC files equal 1.1's.
 
