@@ -17,47 +17,65 @@ Power
    * - Class (mW)
      - Tile 1.0
      - Tile 1.1
+     - Tile 1.3
      - Top 1.0
      - Top 1.1
+     - Top 1.3
    * - Clock
      - 2.555
      - 1.485
+     - 1.428
      - 5.753
      - 5.689
+     - 5.720
    * - Sequential
      - 3.046
      - 3.086
+     - 3.088
      - 3.078
      - 3.085
+     - 3.172
    * - Combinational
      - 4.104
      - 3.844
+     - 3.835
      - 2.447
      - 2.386
+     - 2.354
    * - Macros (SRAMs and tiles)
+     - 0
      - 0
      - 0
      - 260.884
      - 250.580
+     - 249.538
    * - Total
      - 9.705
      - 8.415
+     - 8.350
      - 272.162
      - 261.740
+     - 260.784
    * - Own cells (total less macros)
      - 9.705
      - 8.415
+     - 8.350
      - 11.278
      - 11.160
+     - 11.246
    * - Leakage, within the classes above
      - 0.040
      - 0.039
+     - 0.041
      - 8.524
      - 8.525
+     - 8.530
 
 Release 1.0's figures come from its release runs on commit ``edb6f83``
 (``doc/release.rst``), release 1.1's from ``make signoff`` on commit
-``e934752`` (``runs/top-20-signoff.rst``).
+``e934752`` (``runs/top-20-signoff.rst``) and release 1.3's from ``make
+signoff`` on commit ``50c8123`` (``runs/top-28-signoff.rst``). The tile of
+1.3 has 1.2's layout; its workload run is the release bench's.
 
 The grid SRAMs take most of the top's power: their views give about
 103 mW, and the limits add ``macro_mw`` of 1.2 mW for each of the 64 grid
