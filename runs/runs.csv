@@ -85,3 +85,4 @@ top-27,top,34e7daf,eco,0.0,0.0,10.3,,0,,32494,"release 1.3 top laid out from its
 top-28,both,50c8123,signoff,0.0,0.0,10.3,,0,,,"make signoff on a fresh clone: 19 steps passed in 1 h 5 min at SIGNOFF_JOBS=10 on layouts built from an empty folder by a first run of 34e7daf (stopped at the tile's bench, which read the locked bench); gridder_tile +29.5/+7.0 ps, gridder_tile_eco +19.4/+8.9 ps, gridder +50.0/+10.3 ps, gridder_eco +49.2/+10.3 ps; hand-off equal to the manifest"
 release-1.3-tile-eco,tile,255e3b1,eco,0.0,0.0,8.9,,0,,25607,"signoff run --release gridder_tile_eco on a fresh clone built from an empty folder: SIGNOFF PASS, 29 checks, lock and record pass"
 release-1.3-top-eco,top,255e3b1,eco,0.0,0.0,10.3,,0,,32494,"signoff run --release gridder_eco on the same clone: SIGNOFF PASS, 31 checks, lock, levels and record pass"
+drc-3-top,top,255e3b1,drc,,,,,0,,,"seeded DRC draws 1 to 6, 41 to 43 and 61 to 63 plus make signoff's default draw on the 1.3 recovered top: 835 of the 1214 windows with layout, every draw passed; 379 not run"
